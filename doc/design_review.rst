@@ -1,0 +1,143 @@
+=============
+Design review
+=============
+
+The plan was reviewed once before any design work, against the
+requirements alone, by working concrete cases through it and recomputing
+its budgets. Each finding came with a failing case, and the plan was
+fixed as the table shows. The last column names the bench run or the
+script that covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The delay lines clear synchronously behind clock gates that their
+       strobe enables. In reset all strobes are 0, so the gates stay shut
+       and the clear never arrives. After a reset the lines hold unknown
+       or old decisions, the first estimates and errors are wrong, and in
+       four-state simulation all coefficients of the row become unknown.
+     - high
+     - The enable of each clock gate in front of a register that resets
+       is its strobe OR the tile's reset.
+     - The four-state X check after reset. Bench run ``core_reset``, checked
+       against the model from the first symbol after the reset.
+   * - R2
+     - Each side of a packet FIFO was reset by its own domain only. A
+       management reset in mid-packet left the core side with a stale
+       read pointer, and it replayed 13 old words. A core reset with a
+       response queued made the management side send 14 unrequested words.
+       The port also went on taking words for 8 to 12 ns after ``rst_n``
+       fell, into logic that was already in reset.
+     - high
+     - A reset handshake. Each domain's reset is synchronized into the
+       other, the management side closes the port and acknowledges, and
+       both sides of both FIFOs and the parser are reset and released
+       together.
+     - Bench runs ``mgmt_reset`` and ``core_reset``, each alone in
+       mid-traffic with a packet in the first cycle the port allows after
+       it, and with no word moving between the closing bound and the
+       reopening.
+   * - R3
+     - The alignment FIFO pairs samples and final decisions by count
+       alone. After a core reset the decoder still returned decisions for
+       symbols sent before it, or an overflow dropped a sample, and from
+       then on each error paired the decision of symbol *m* with the
+       sample of *m* + 16 (or *m* + 1) with no flag raised. A packet that
+       resumed adaptation would adapt on unrelated data.
+     - high
+     - ``rst_n`` is the port's datapath reset and resets the decoder too,
+       which returns one decision per cancelled sample, in order. Overflow
+       or underflow sets a sticky status bit and stops all adaptation
+       until the next core reset. No packet can restart it.
+     - Bench runs ``fifo_overflow`` and ``fifo_underflow``: the status
+       bit, the exact freeze edge, a FREEZE 0 that must not restart, and
+       recovery after a core reset.
+   * - R4
+     - Twelve tiles of four chains make 48 tile chains, which fill 16 top
+       chains of three and leave no port for the ``mgmt_clk`` chain that
+       the plan keeps apart.
+     - medium
+     - ``scan_in`` and ``scan_out`` are 17 bits wide. Chain 16 holds the
+       ``mgmt_clk`` flops alone.
+     - Scan shift simulation through all 17 chains. The floorplan and
+       scan check script (chain count, one clock per chain).
+   * - R5
+     - Rounded to the coefficient LSB, an update is zero while
+       *e*\ ·\ *a* < 2\ :sup:`s−1`. At *s* = 12 a tap moves only for an
+       error above 137 LSB on an outer symbol, so the useful small steps
+       do not adapt and a tap that is 400 LSB off stays off.
+     - high
+     - Each accumulator carries 16 guard bits below the Q1.15 coefficient
+       and saturates at the Q1.15 limits. The FIRs and readback use the
+       upper 16 bits.
+     - Bench run ``small_step`` (*s* = 12, a tap converging from a known
+       offset, against the model) and bench run ``saturation``.
+   * - R6
+     - ``rdbk_tap`` had no width, so a single pin would address two of
+       the 20 to 24 taps.
+     - medium
+     - ``rdbk_tap`` is 5 bits wide.
+     - Bench run ``readback`` (all taps of all tiles).
+   * - R7
+     - Block skew and insertion counted through one declared tile
+       latency hide the tile's internal spread. Tile registers 260 to
+       340 ps behind a pin reached at 250 ps count as 550 ps, while the
+       block's registers really span 460 to 590 ps, a skew of 130 ps
+       against the limit of 100 ps.
+     - high
+     - Block skew and insertion are measured flat, with the tile netlists
+       and parasitics under the top. The tile's Liberty views declare
+       minimum and maximum latency. Targets are 50 ps inside a tile,
+       35 ps for the top and 15 ps for the model.
+     - The flat clock script (skew and insertion at each corner) and the
+       declared-against-extracted latency script.
+   * - R8
+     - The tile outline was sized at 60% of the synthesized area, but
+       scan, the clock tree, repair and taps add 8 to 24% on ASAP7. The
+       routed tile would land at 64 to 74% and the frozen block outline
+       would be wrong.
+     - medium
+     - The outline is the scan netlist's area times 1.2, divided by 0.6
+       (about 105 × 52.5 µm for the tile, 432 × 267 µm for the block and
+       11,000 µm² for the keep-out), checked at the first routed tile
+       before the outline is frozen.
+     - The routed-tile utilization script.
+   * - R9
+     - The update delay L is built into the hardened tile, but the plan
+       let the top's error return become a wire or a register. One extra
+       register makes tap *k* learn from *e*\ (*n*) *a*\ (*n* + 1 − *k*),
+       so no tap converges, and the fix would mean hardening the tile
+       again.
+     - medium
+     - The top's error leg is fixed at the error unit register and one
+       return register, L follows from it, and the farthest update is at
+       cycle 16. Spare cycles go only into the sample path and ahead of
+       the final line.
+     - Bench run ``workload``, checked against the model in each cycle,
+       with ``update_latency_cycles`` at 16.
+   * - R10
+     - A 48-entry alignment FIFO holds 44 to 45 samples in steady
+       full-rate traffic at 32 symbols of decoder latency, and 48 to 51
+       once the spare cycles are used. Overflow would then stop adaptation
+       in normal operation.
+     - medium
+     - The depth is derived in the plan (at least 53) and built as 64.
+     - Bench run ``workload`` at full rate with the decoder at its bound
+       of 32 symbols and no overflow. Bench run ``fifo_overflow``.
+
+Checks that held: the latency budgets (9 of 13 and 16 of 17 cycles), L
+equal in all columns under any valid pattern, the 20-, 25- and 27-bit
+widths, the slicer, rounding and update sign, the one-cycle hops (the
+error return of about 520 µm at about 0.4 ns at SS, the routes around the
+keep-out and the 27-bit neighbour hop), the pin counts and pitch on each
+tile edge, the layer assignments, the clock trunk (about 200 ps against
+250 ps), the cell counts and the SLVT share. The IR split of 1% in the
+tile and 2% in the top could not be shown to fail, but a first estimate of
+1.4 to 2.1% for the top keeps it on the list of risks.
