@@ -5,7 +5,6 @@ module fxc_error_unit (
   input  logic        rst,
 
   input  logic        fres_valid,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [26:0] fres,
   // verilator lint_on UNUSEDSIGNAL
   input  logic [3:0]  victim_u,

@@ -7,7 +7,7 @@
 
 module fxc_parser #(
   // Must equal the tile's TAPS, because the legal tap range is checked here
-  parameter int TAPS = 20
+  parameter int TAPS = fxc_pkg::TAPS
 ) (
   input  logic              clk,
   input  logic              rst,

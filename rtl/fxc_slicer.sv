@@ -5,7 +5,6 @@ module fxc_slicer (
   output logic        [3:0]  index
 );
 
-  // verilator lint_off UNUSEDSIGNAL
   logic signed [12:0] offset;
   // verilator lint_on UNUSEDSIGNAL
   logic signed [5:0]  level;

@@ -5,7 +5,7 @@
 // adapts on the registered copy.
 
 module fxc_tile #(
-  parameter int TAPS = 20
+  parameter int TAPS = fxc_pkg::TAPS
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -36,7 +36,6 @@ module fxc_tile #(
 
   // Scan
   input  logic        scan_en,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [3:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [3:0]  scan_out

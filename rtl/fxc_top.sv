@@ -31,7 +31,6 @@ module fxc_top (
 
   // Scan
   input  logic        scan_en,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [16:0] scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [16:0] scan_out
@@ -58,7 +57,6 @@ module fxc_top (
   logic [3:0][3:0]       tres_valid;
   logic [3:0][3:0][26:0] fres;
   logic [3:0][3:0]       fres_valid;
-  // verilator lint_off UNUSEDSIGNAL
   logic [3:0][3:0][11:0] err;
   logic [3:0][3:0]       err_valid;
   // verilator lint_on UNUSEDSIGNAL
