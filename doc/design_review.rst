@@ -43,7 +43,8 @@ script that covers each finding.
      - Bench runs ``mgmt_reset`` and ``core_reset``, each alone in
        mid-traffic with a packet in the first cycle the port allows after
        it, and with no word moving between the closing bound and the
-       reopening.
+       reopening. Bench run ``core_reset_slow`` repeats short core resets
+       against a slow ``mgmt_clk``.
    * - R3
      - The alignment FIFO pairs samples and final decisions by count
        alone. After a core reset the decoder still returned decisions for
@@ -56,7 +57,7 @@ script that covers each finding.
        which returns one decision per cancelled sample, in order. Overflow
        or underflow sets a sticky status bit and stops all adaptation
        until the next core reset. No packet can restart it.
-     - Bench runs ``fifo_overflow`` and ``fifo_underflow``: the status
+     - Bench runs ``overflow`` and ``underflow``: the status
        bit, the exact freeze edge, a FREEZE 0 that must not restart, and
        recovery after a core reset.
    * - R4
@@ -130,7 +131,7 @@ script that covers each finding.
      - medium
      - The depth is derived in the plan (at least 53) and built as 64.
      - Bench run ``workload`` at full rate with the decoder at its bound
-       of 32 symbols and no overflow. Bench run ``fifo_overflow``.
+       of 32 symbols and no overflow. Bench run ``overflow``.
 
 Checks that held: the latency budgets (9 of 13 and 16 of 17 cycles), L
 equal in all columns under any valid pattern, the 20-, 25- and 27-bit

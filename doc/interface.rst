@@ -307,7 +307,7 @@ Errors
 
 A request is illegal when its opcode is 0, 6 or 7, its tile number is 12
 to 14, it is a READ_COEF to tile 15, or it is a READ_COEF of a tap at or
-above ``TAPS`` (20). It has no action and no response, and it sets status
+above ``TAPS`` (24). It has no action and no response, and it sets status
 bit illegal.
 
 A word that breaks the framing is malformed. An argument word where a

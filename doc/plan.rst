@@ -14,8 +14,10 @@ adapt.
 Each pair is a victim of the other three, so the block contains twelve
 identical canceller tiles (``fxc_tile``), one for each victim and
 aggressor. Each tile filters the decisions of its aggressor with ``TAPS``
-coefficients. ``TAPS`` is a parameter of ``fxc_tile`` (16 to 24) and is
-20, which spans 25 ns at the line rate. The top (``fxc_top``) instantiates
+coefficients. ``TAPS`` is a parameter of ``fxc_tile`` (16 to 24), set in
+``fxc_pkg`` to 24, which spans 30 ns at the line rate. We planned 20 taps
+(25 ns) and chose 24 when the first synthesis came out well under the
+planned tile size (see Sizes from the first synthesis). The top (``fxc_top``) instantiates
 the tile with no parameter override and holds what the tiles share: a
 slicer per pair that makes the tentative decisions, the alignment of each
 victim sample with its final decision, the output stage, the error units,
@@ -896,7 +898,7 @@ of the RTL. The tile is tested where it stands, through the top.
        at its bound of 32 symbols, and prints the figures below
    * - ``line_rate``
      - the 4-in-5 pattern on ``smp_valid`` and ``fdec_valid``
-   * - ``freeze_step``
+   * - ``config``
      - FREEZE and STEP packets in mid-stream
    * - ``small_step``
      - *s* = 12, a tap converging from a known offset
@@ -905,10 +907,10 @@ of the RTL. The tile is tested where it stands, through the top.
    * - ``readback``
      - READ_COEF of all taps of all tiles with the tiles frozen, and
        READ_STATUS
-   * - ``fifo_overflow``
+   * - ``overflow``
      - decoder latency beyond the bound, status, freeze from the exact
        edge, no packet resumes, recovery by core reset
-   * - ``fifo_underflow``
+   * - ``underflow``
      - an extra final decision, with the same checks
    * - ``packets``
      - malformed and illegal requests, CLEAR_STATUS, back-pressure on
@@ -917,6 +919,10 @@ of the RTL. The tile is tested where it stands, through the top.
      - core reset alone in mid-traffic with a response pending, an access
        in the first cycle each port allows afterwards, and the port closed
        from its bound to reopening
+   * - ``core_reset_slow``
+     - four-cycle core resets at several phases of a slow ``mgmt_clk``
+       (100 MHz), so that the handshake must hold the request until the
+       management side has closed the port
    * - ``mgmt_reset``
      - management reset alone in mid-packet with the datapath running, and
        a packet in the first ``mgmt_clk`` cycle after it ends
