@@ -1,0 +1,7 @@
+run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+fxc_tile_01,2026-12-19,fxc_tile,58d35cb,synthesis,5,0,,,,2278.5,TAPS 20: 16114 cells (1887 flops); slack is the synthesis estimate of the layout
+fxc_top_01,2026-12-19,fxc_top,58d35cb,synthesis,1,0,,,,1972.8,top's own logic with the tile as a black box: 10415 cells (4914 flops)
+fxc_tile_02,2026-12-19,fxc_tile,58d35cb,detailed placement,9.5,0,,1 edge,,2481.5,TAPS 20; density 0.60 with routability-driven placement; 50.7% utilized
+fxc_tile_03,2026-12-19,fxc_tile,58d35cb,detailed placement,15.8,0,,1 edge,,2496.2,TAPS 20; density 0.55 without routability-driven placement; 51.0% utilized
+fxc_tile_04,2026-12-19,fxc_tile,05e2b4a,synthesis,3,0,,,,2720.3,TAPS 24: 19249 cells (2227 flops)
+fxc_tile_05,2026-12-19,fxc_tile,6f11754,detailed placement,12.8,0,,,,2984.3,TAPS 24; outline 109.08 x 54.54 um; 51.6% utilized; 20306 cells with scan and repair
