@@ -5,3 +5,8 @@ fxc_tile_02,2026-12-19,fxc_tile,58d35cb,detailed placement,9.5,0,,1 edge,,2481.5
 fxc_tile_03,2026-12-19,fxc_tile,58d35cb,detailed placement,15.8,0,,1 edge,,2496.2,TAPS 20; density 0.55 without routability-driven placement; 51.0% utilized
 fxc_tile_04,2026-12-19,fxc_tile,05e2b4a,synthesis,3,0,,,,2720.3,TAPS 24: 19249 cells (2227 flops)
 fxc_tile_05,2026-12-19,fxc_tile,6f11754,detailed placement,12.8,0,,,,2984.3,TAPS 24; outline 109.08 x 54.54 um; 51.6% utilized; 20306 cells with scan and repair
+fxc_top_02,2026-12-20,fxc_top,fdbb909,detailed placement,-457,-2679,,,,,first placement with views of the placed tile; buffer chains across the array
+fxc_top_03,2026-12-20,fxc_top,fdbb909,detailed placement,-63,-89,,,,,repair after detailed placement
+fxc_top_04,2026-12-20,fxc_top,fdbb909,detailed placement,105,0,,,,,placer's own buffering off; registers out of the channels in later runs
+fxc_top_05,2026-12-20,fxc_top,fdbb909,detailed placement,-162.5,-1448,,0,,,views of the routed tile (103.68 x 51.84 um); scan_en 163 ps short with a 200 ps budget
+fxc_top_06,2026-12-20,fxc_top,pending,detailed placement,1.9,0,,0,,,scan pins take no time outside; die 428.27 x 264.87 um (1.62:1); static IR 1.11% of 2%

@@ -29,13 +29,13 @@ stage = "layout"
 reason = "the top segments of chains 0 to 15 and all of chain 16 are stitched after placement, while the RTL carries the tile chains only and ties scan_out[16] low"
 
 # Port budgets beyond the specification's
-# Scan pins carry nothing at speed. They take 200 ps outside, which only
+# Scan pins carry nothing at speed. They take no time outside, which only
 # keeps their paths timed.
 [[timing.port]]
 name = ["scan_en", "scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 0.2]
-output_ns = [0.0, 0.2]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # Drivers and loads of the clocks, resets and scan pins
 [[timing.port]]
