@@ -8,7 +8,7 @@ THREADS := 8
 BUILD := build
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-tile synth-top early early-tile early-top check check-tile check-top sim signoff FORCE
+.PHONY: all synth-tile synth-top early early-tile early-top check check-tile check-top sim signoff doc-pictures FORCE
 
 all: synth-tile synth-top
 
@@ -144,6 +144,9 @@ sim:
 	@exit 1
 endif
 
+# Checks across the hierarchy
+include scripts/checks.mk
+
 # Full sign-off
 # The tile goes first, since the top reads its views and its verdict.
 signoff: synth-tile synth-top
@@ -192,3 +195,13 @@ ci:
 	failed=$$(grep -c ' FAIL$$' $(CI)/results); \
 	echo "$$passed passed, $$failed failed" | tee $(CI)/summary; \
 	[ $$failed -eq 0 ]
+
+# Pictures for the README
+# Reduced copies of the layout pictures that the flows write.
+DOC_PICTURE_WIDTH := 720
+
+doc/images/%.png: $(BUILD)/fxc_top/pictures/%.png
+	mkdir -p $(@D)
+	convert $< -resize $(DOC_PICTURE_WIDTH)x $@
+
+doc-pictures: doc/images/fxc_top_place.png

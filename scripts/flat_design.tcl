@@ -1,0 +1,64 @@
+# The top at one corner, with the tiles as their timing view or flat
+
+# Verdicts go to the log and to the report that make prints.
+set report [open $::env(CHECK_REPORT) w]
+proc say {line} {
+  puts $line
+  puts $::report $line
+  flush $::report
+}
+
+foreach name {CHECK_VIEW CHECK_LIBS CHECK_TOP_NETLIST CHECK_TOP_SPEF CHECK_SDC} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    say "FAIL  $name is not set"
+    exit 1
+  }
+}
+set view $::env(CHECK_VIEW)
+set inputs [concat $::env(CHECK_LIBS) $::env(CHECK_TOP_NETLIST) $::env(CHECK_TOP_SPEF) $::env(CHECK_SDC)]
+if {$view eq "model"} {
+  lappend inputs $::env(CHECK_TILE_LIB)
+} else {
+  lappend inputs $::env(CHECK_TILE_NETLIST) $::env(CHECK_TILE_SPEF)
+}
+foreach file $inputs {
+  if {![file readable $file]} {
+    say "FAIL  $file is missing"
+    exit 1
+  }
+}
+
+set_thread_count $::env(CHECK_THREADS)
+
+# Libraries and netlists
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+if {$view eq "model"} {
+  read_liberty $::env(CHECK_TILE_LIB)
+} else {
+  read_verilog $::env(CHECK_TILE_NETLIST)
+}
+read_verilog $::env(CHECK_TOP_NETLIST)
+link_design fxc_top
+
+set tiles [get_cells -filter "ref_name == fxc_tile" *]
+if {[llength $tiles] != 12} {
+  say "FAIL  [llength $tiles] tile instances in $::env(CHECK_TOP_NETLIST), not 12"
+  exit 1
+}
+
+# Constraints
+# The functional SDC sources the flow SDC by its path from the project root,
+# where the timer runs. Clocks are propagated, as after the tree.
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+
+# Parasitics
+# The tile's file is read once for each copy, under that copy's name.
+read_spef $::env(CHECK_TOP_SPEF)
+if {$view eq "flat"} {
+  foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $::env(CHECK_TILE_SPEF)
+  }
+}
