@@ -20,10 +20,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Floorplan
-# The outline is the scan netlist's area grown by a fifth, at 60%, and twice
-# as wide as it is high.
+# The outline is the scan netlist's area grown by 8%, at 60%, and twice as
+# wide as it is high. The first routed tile (run fxc_tile_06) grew its cells
+# and taps by 6% over the scan netlist's estimate (2883 to 3057 um2), so a
+# growth of a fifth left it at 52%.
 export PRE_FLOORPLAN_TCL = $(TILE_SCRIPTS)/tile_floorplan.tcl
-export TILE_GROWTH = 1.2
+export TILE_GROWTH = 1.08
 export TILE_UTILIZATION = 0.6
 export TILE_ASPECT = 2
 export POST_FLOORPLAN_TCL = $(TILE_SCRIPTS)/scan_swap.tcl
@@ -45,11 +47,39 @@ export SCAN_GROUPS = clk {0 1 2 3}
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_SCRIPTS)/scan_stitch.tcl
 
 # Placement
-# From placement to routing the cells grow by about a tenth more (clock
-# tree, hold buffers, sizing), so a target density of 0.55 ends near 0.6
-# where the placer packs cells most tightly. The trial global route of the
-# placed tile uses under a third of the tracks with no overflow, so the
-# placer need not swell cells for routes.
-export PLACE_DENSITY = 0.55
+# The placed tile fills about 58% of the core, and the target density
+# must lie above that. The trial global route of the placed tile uses under
+# a third of the tracks with no overflow, so the placer need not swell cells
+# for routes.
+export PLACE_DENSITY = 0.61
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Clock tree
+# Clock wires are estimated at M5's resistance (19 ohm/um) in every stage,
+# since the tree is routed on M4 and M5, not at the platform's 51 ohm/um.
+# The tree is built from BUFx12 buffers with skew bounded at our own target
+# of 50 ps, and aims at 50 ps of slew at the flops, under the 60 ps that
+# sign-off allows at TT.
+export LAYER_PARASITICS_FILE = $(TILE_SCRIPTS)/tile_rc.tcl
+export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -max_skew 50 -max_sink_slew 50 -sink_clustering_enable -repair_clock_nets
+
+# Repair after the tree
+# The port budgets count from the mean clock arrival at the registers, so
+# the flow SDC is read again once the tree exists, and setup and hold are
+# repaired in the hook rather than by the stock step. Repair keeps 10 ps in
+# hand for setup and hold, since hold inside a block reads a few ps worse in
+# the top's flat timing than in the block alone.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_SCRIPTS)/tile_cts.tcl
+export TILE_FLOW_SDC = $(PROJECT_DIR)/constraints/fxc_tile_flow.sdc
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+# The layer adjustments follow the placed trial route's congestion map.
+export FASTROUTE_TCL = $(TILE_SCRIPTS)/tile_grt.tcl
+
+# Hand-off views
+# The TT view is written with CORNERS = typical, which reads these.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

@@ -1,0 +1,16 @@
+name,figure,value
+fxc_tile,bench_latency_cycles,9
+fxc_tile,bench_symbols_per_kcycle,1000
+fxc_tile,bench_update_latency_cycles,16
+fxc_tile,cell_area_um2,3041.62
+fxc_tile,core_area_um2,5263.38
+fxc_tile,die_area_um2,5374.77
+fxc_tile,excepted_endpoints,0
+fxc_tile,exceptions,2
+fxc_tile,hold_slack_ns,0.008642
+fxc_tile,period_ns,1
+fxc_tile,power_mw,12.29
+fxc_tile,setup_slack_ns,0.04106
+fxc_tile,synth_cells,19249
+fxc_tile,timed_endpoints,9140
+fxc_tile,wire_length_um,111187
