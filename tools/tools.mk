@@ -43,6 +43,12 @@ $(TOP_SYNTH)/inputs.stamp: FORCE
 # Place and route: laypnr, run by the layout flow through OPENROAD_EXE
 PNR_EXE := $(shell command -v laypnr)
 
+# Clock tree bounds that only laypnr's tree builder takes. The flows add
+# them to CTS_ARGS as CTS_BOUNDS: the tile's skew target is 50 ps and the
+# top's 20 ps, with sink slew held under the 60 ps that typical timing allows.
+PNR_TILE_CTS_BOUNDS := -max_skew 50 -max_sink_slew 50
+PNR_TOP_CTS_BOUNDS := -max_skew 20 -max_sink_slew 50
+
 # Simulation: Poppy
 POPPY := poppy
 
