@@ -27,7 +27,7 @@ TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 # passed with -o, so that only their content stamps below restart a stage.
 TILE_ORFS = cd $(TILE_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_BUILD) \
-	OPENROAD_EXE=$(PNR_EXE) \
+	OPENROAD_EXE=$(PNR_EXE) CTS_BOUNDS='$(PNR_TILE_CTS_BOUNDS)' \
 	SYNTH_NETLIST_FILES=$(TILE_NETLIST) SDC_FILE=$(TILE_SDC) \
 	DONT_USE_CELLS='$(TILE_DONT_USE)' \
 	-o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc \
@@ -69,7 +69,7 @@ $(TILE_STAMPS)/place.sum: FORCE
 
 $(TILE_STAMPS)/cts.sum: FORCE
 	$(call content_stamp,$(addprefix $(TILE_SCRIPTS)/,tile_rc.tcl tile_cts.tcl) $(TILE_SDC),\
-		$(call tile_settings,$(TILE_CTS_VARS)))
+		$(call tile_settings,$(TILE_CTS_VARS)) $(PNR_TILE_CTS_BOUNDS))
 
 $(TILE_STAMPS)/route.sum: FORCE
 	$(call content_stamp,$(TILE_SCRIPTS)/tile_grt.tcl,$(call tile_settings,$(TILE_ROUTE_VARS)))

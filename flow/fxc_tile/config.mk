@@ -62,7 +62,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # of 50 ps, and aims at 50 ps of slew at the flops, under the 60 ps that
 # sign-off allows at TT.
 export LAYER_PARASITICS_FILE = $(TILE_SCRIPTS)/tile_rc.tcl
-export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -max_skew 50 -max_sink_slew 50 -sink_clustering_enable -repair_clock_nets
+export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets $(CTS_BOUNDS)
 
 # Repair after the tree
 # The port budgets count from the mean clock arrival at the registers, so
