@@ -47,10 +47,15 @@ set_output_delay {*}$mgmt -min 0 $packet_outputs
 
 # Scan, south edge
 # Chains 0 to 15 run on clk and chain 16 on mgmt_clk. The scan pins carry
-# nothing at speed, so they take no time outside and keep their paths timed
-# at the clock's rate. scan_en is timed here, unlike in the sign-off modes, so
-# that the flow buffers it to all twelve tiles and repairs hold on the shift
-# paths. A 200 ps budget left scan_en 163 ps short of the farthest tile.
+# nothing at speed, but they stay timed at the clock's rate so that the flow
+# buffers scan_en to all twelve tiles and repairs hold on the shift paths.
+# scan_en takes no time outside, because with 200 ps it missed the farthest
+# tile by 163 ps. The functional mode holds scan_en at 0, so this budget
+# binds only the flow.
+set_input_delay {*}$core -max 0 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# The chain ends take 200 ps outside.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -58,17 +63,17 @@ for {set chain 0} {$chain < 16} {incr chain} {
     lappend core_scan_out "scan_out\[$chain\]"
 }
 
-set core_scan_inputs [get_ports [concat scan_en $core_scan_in]]
-set_input_delay {*}$core -max 0 $core_scan_inputs
+set core_scan_inputs [get_ports $core_scan_in]
+set_input_delay {*}$core -max 200 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 
 set core_scan_outputs [get_ports $core_scan_out]
-set_output_delay {*}$core -max 0 $core_scan_outputs
+set_output_delay {*}$core -max 200 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 
-set_input_delay {*}$mgmt -max 0 [get_ports {scan_in[16]}]
+set_input_delay {*}$mgmt -max 200 [get_ports {scan_in[16]}]
 set_input_delay {*}$mgmt -min 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$mgmt -max 0 [get_ports {scan_out[16]}]
+set_output_delay {*}$mgmt -max 200 [get_ports {scan_out[16]}]
 set_output_delay {*}$mgmt -min 0 [get_ports {scan_out[16]}]
 
 # Asynchronous resets
