@@ -148,10 +148,41 @@ endif
 include scripts/checks.mk
 
 # Full sign-off
-# The tile goes first, since the top reads its views and its verdict.
-signoff: synth-tile synth-top
-	signoff run signoff/fxc_tile.toml -j $(THREADS)
-	signoff run signoff/fxc_top.toml -j $(THREADS)
+# Every level from the RTL to GDS, ECO stages included, then the sign-off
+# runs and our own checks. The tile goes first, since the top reads its
+# views and its verdict. Each step runs after an earlier failure too, and
+# the summary lists what failed.
+SIGNOFF_LOGS := $(BUILD)/signoff/logs
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@touch $(SIGNOFF_LOGS)/results
+	$(call signoff_step,tile-layout,,$(MAKE) --no-print-directory tile-views tile-picture)
+	$(call signoff_step,tile-signoff,tile-layout,signoff run signoff/fxc_tile.toml -j $(THREADS) --out $(BUILD)/signoff/fxc_tile)
+	$(call signoff_step,tile-checks,tile-layout,$(MAKE) --no-print-directory check-tile-layout)
+	$(call signoff_step,top-layout,tile-layout,$(MAKE) --no-print-directory top-eco top-picture)
+	$(call signoff_step,top-signoff,top-layout,signoff run signoff/fxc_top.toml -j $(THREADS) --out $(BUILD)/signoff/fxc_top)
+	$(call signoff_step,floorplan-checks,top-layout,$(MAKE) --no-print-directory check-floorplan)
+	$(call signoff_step,hierarchy-checks,top-layout,$(MAKE) --no-print-directory check-hierarchy)
+	@passed=$$(grep -c ' PASS$$' $(SIGNOFF_LOGS)/results); \
+	failed=$$(grep -c ' FAIL$$' $(SIGNOFF_LOGS)/results); \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# $(1) step, $(2) the step it needs or nothing, $(3) command
+define signoff_step
+	@if [ -n "$(2)" ] && ! grep -qx '$(2) PASS' $(SIGNOFF_LOGS)/results; then \
+	  echo "not run, because $(2) failed" > $(SIGNOFF_LOGS)/$(1).log; result=FAIL; \
+	elif ( $(3) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then \
+	  result=PASS; \
+	else \
+	  result=FAIL; \
+	fi; \
+	echo "$(1) $$result" >> $(SIGNOFF_LOGS)/results; \
+	printf '%s  %-18s %s\n' $$result $(1) $(SIGNOFF_LOGS)/$(1).log; \
+	grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$(1).log || true
+endef
 
 # Continuous integration
 # Every step runs and prints PASS or FAIL, also after an earlier failure,

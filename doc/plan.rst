@@ -954,26 +954,54 @@ Latencies less the 4 edges of coefficient-to-output.
 Sizes from the first synthesis
 ==============================
 
-The figures below are the planned estimates. They are replaced by the
-synthesized figures, and the outline is recomputed from them by the
-derivation above, before the outline is frozen at RTL freeze.
+The first synthesis at 20 taps gave 16,114 cells for the tile and 10,415
+for the top's own logic, well under the planned 25,000 and 15,000. We set
+``TAPS`` to 24, the count within 16 to 24 that comes nearest the planned
+tile, and corrected the planned sizes to the synthesized ones. Nothing was
+added or removed to move a count.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Planned estimate
+     - Synthesized or measured
+     - Run
    * - tile cells
      - 25,000
+     - 19,249 (2,227 flops, 27 clock gates)
+     - ``fxc_tile_04``
    * - tile scan netlist area
      - 2,750 µm²
-   * - tile outline
-     - 105 × 52.5 µm
+     - 2,882.6 µm²
+     - ``fxc_tile_05``
    * - top-level cells
      - 15,000
+     - 10,431 (4,913 flops, 64 clock gates)
+     - ``fxc_top_06``
    * - block cells
      - about 315,000
+     - about 241,400 (12 × 19,249 + 10,431)
+     -
+   * - tile outline
+     - 105 × 52.5 µm
+     - 103.68 × 51.84 µm
+     - see below
    * - block outline
      - 432 × 267 µm
+     - 428.27 × 264.87 µm (1.62:1)
+     - ``fxc_top_06``
    * - keep-out
      - 60 × 183.75 µm
+     - 60.05 × 179.28 µm (two tile outlines)
+     - ``fxc_top_06``
+
+The outline derivation above first used a growth factor of 1.2. The first
+routed tile, floorplanned that way at 109.08 × 54.54 µm, grew its cells and
+taps by only 6% over the scan netlist (2,883 to 3,057 µm²) and ended at 52%
+utilization. We set the factor to 1.08 from that measurement, which gives
+2,882.6 × 1.08 / 0.6 = 5,188.7 µm² and a die of 103.68 × 51.84 µm, snapped
+to the row and site grid. The block outline follows from the tile by the
+same sums as above: 25 + 8 + 3 × 103.68 + 3 × 8 + 60 = 428.27 µm (with the
+channels rounded up to the site grid) by 25 + 8 + 4 × 51.84 + 3 × 8 plus
+the margin of the core, 264.87 µm. The figures are final at RTL freeze.
