@@ -79,6 +79,41 @@ export GPL_KEEP_OVERFLOW = 0
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_SCRIPTS)/top_place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_SCRIPTS)/top_place_repair.tcl
 
+# Clock tree
+# Clock wires are estimated at M5's resistance (19 ohm/um) in every stage,
+# because the tree is routed on M4 to M7 and not at the platform's 51 ohm/um.
+# The tree builder balances each tile's clk pin against the top's registers
+# by the clock latency that the tile's view declares. Its skew and slew
+# bounds arrive as CTS_BOUNDS. The skew bound is 20 ps, under the 35 ps
+# target, because a bound of 35 ps left the top's registers 65 ps apart.
+# They still come out about 59 ps apart, since the alignment FIFO's gated
+# entries are balanced only coarsely.
+export LAYER_PARASITICS_FILE = $(TOP_SCRIPTS)/top_rc.tcl
+export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets $(CTS_BOUNDS)
+
+# Repair after the tree
+# The port budgets count from the mean clock arrival at the registers, so
+# the flow SDC is read again once the tree exists, and setup and hold are
+# repaired in the hook rather than by the stock step.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts.tcl
+export TOP_FLOW_SDC = $(PROJECT_DIR)/constraints/fxc_top_flow.sdc
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Global and detailed route
+# The repair after global routing is left out. It buffered the nets that
+# run over the tiles for crosstalk, which no limit here asks for, and took
+# 12,724 buffers, an overflow of 7,750 and a worst slack of -662 ps with it.
+# Setup and hold are repaired on extracted wires in the ECO stage instead.
+export FASTROUTE_TCL = $(TOP_SCRIPTS)/top_grt.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Final report and GDS
+# The tile's cell is taken from its own GDS.
+export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final.tcl
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/fxc_tile/final/fxc_tile.gds
+
 # Static IR drop check at TT
 # Each tile is taken at 15 mW, twice its placed estimate at an activity of
 # 0.2, until its own routed figure is known.

@@ -23,6 +23,15 @@ proc snap_up {value grid} {
   return [expr {int(ceil(double($value) / $grid)) * $grid}]
 }
 
+proc lcm {a b} {
+  set x $a
+  set y $b
+  while {$y != 0} {
+    lassign [list $y [expr {$x % $y}]] x y
+  }
+  return [expr {$a / $x * $b}]
+}
+
 # Tile size
 set tile_master [$db findMaster fxc_tile]
 if {$tile_master eq "NULL"} {
@@ -32,8 +41,13 @@ set tile_width [$tile_master getWidth]
 set tile_height [$tile_master getHeight]
 
 # Outline
-# Column and row origins are rounded up to the site and row grid, so a channel
-# comes out between 8 um and one site or row wider.
+# Tile origins sit on the site and row grid and on the pitch of the tile's pin
+# layers (M5 along the south edge, M4 on the sides), because the tile's pins
+# lie on its own tracks and must meet the top's. On ASAP7 that grid is
+# 0.432 um in x and 2.16 um in y, so a channel comes out at 8.208 um between
+# columns and 8.64 um between rows.
+set column_grid [lcm $site_width [[$tech findLayer $::env(TOP_SOUTH_PIN_LAYER)] getPitch]]
+set row_grid [lcm $row_height [[$tech findLayer $::env(TOP_SIDE_PIN_LAYER)] getPitch]]
 set west_width [to_dbu $::env(TOP_WEST_WIDTH)]
 set east_width [to_dbu $::env(TOP_EAST_WIDTH)]
 set south_height [to_dbu $::env(TOP_SOUTH_HEIGHT)]
@@ -42,14 +56,14 @@ set channel [to_dbu $::env(TOP_CHANNEL)]
 set column_x {}
 set edge $west_width
 for {set j 0} {$j < 3} {incr j} {
-  set x [snap_up [expr {$edge + $channel}] $site_width]
+  set x [snap_up [expr {$edge + $channel}] $column_grid]
   lappend column_x $x
   set edge [expr {$x + $tile_width}]
 }
 set row_y {}
 set edge $south_height
 for {set v 0} {$v < 4} {incr v} {
-  set y [snap_up [expr {$edge + $channel}] $row_height]
+  set y [snap_up [expr {$edge + $channel}] $row_grid]
   lappend row_y $y
   set edge [expr {$y + $tile_height}]
 }

@@ -1,0 +1,6 @@
+# Resistance of the power layers for the final report's drop analysis
+
+# The platform gives M8 and M9 no resistance, and the analysis stops without
+# one. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
