@@ -189,7 +189,7 @@ endef
 # and keeps its log in build/ci. A step whose input comes from a failed
 # step fails without running.
 CI := $(BUILD)/ci
-CI_SIGNOFF_CHECKS := lock,design,bench,mutants
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 # $(1) step, $(2) the step it needs or nothing, $(3) command
 define ci_step
