@@ -228,11 +228,12 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Pictures for the README
-# Reduced copies of the layout pictures that the flows write.
+# A reduced copy of the routed top's picture, which the top's flow writes
+# (make top-picture). The README shows it.
 DOC_PICTURE_WIDTH := 720
 
 doc/images/%.png: $(BUILD)/fxc_top/pictures/%.png
 	mkdir -p $(@D)
 	convert $< -resize $(DOC_PICTURE_WIDTH)x $@
 
-doc-pictures: doc/images/fxc_top_place.png
+doc-pictures: doc/images/fxc_top_final.png

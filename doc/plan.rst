@@ -989,12 +989,12 @@ added or removed to move a count.
      - see below
    * - block outline
      - 432 × 267 µm
-     - 428.27 × 264.87 µm (1.62:1)
-     - ``fxc_top_06``
+     - 428.81 × 267.84 µm (1.60:1)
+     - ``fxc_top_11``
    * - keep-out
      - 60 × 183.75 µm
      - 60.05 × 179.28 µm (two tile outlines)
-     - ``fxc_top_06``
+     - ``fxc_top_11``
 
 The outline derivation above first used a growth factor of 1.2. The first
 routed tile, floorplanned that way at 109.08 × 54.54 µm, grew its cells and
@@ -1002,6 +1002,9 @@ taps by only 6% over the scan netlist (2,883 to 3,057 µm²) and ended at 52%
 utilization. We set the factor to 1.08 from that measurement, which gives
 2,882.6 × 1.08 / 0.6 = 5,188.7 µm² and a die of 103.68 × 51.84 µm, snapped
 to the row and site grid. The block outline follows from the tile by the
-same sums as above: 25 + 8 + 3 × 103.68 + 3 × 8 + 60 = 428.27 µm (with the
-channels rounded up to the site grid) by 25 + 8 + 4 × 51.84 + 3 × 8 plus
-the margin of the core, 264.87 µm. The figures are final at RTL freeze.
+same sums as above, 25 + 8 + 3 × 103.68 + 3 × 8 + 60 = 428.04 µm by
+25 + 8 + 4 × 51.84 + 3 × 8 = 264.36 µm. The tile origins then move up to a
+grid of 0.432 × 2.16 µm, so that the tiles' M4 pins land on the top's
+routing tracks, which widens the channels to 8.2 and 8.6 µm and gives the
+final 428.81 × 267.84 µm. These outlines follow from the RTL frozen at
+24 taps.

@@ -10,10 +10,10 @@ fxc_top_03,2026-12-20,fxc_top,fdbb909,detailed placement,-63,-89,,,,,repair afte
 fxc_top_04,2026-12-20,fxc_top,fdbb909,detailed placement,105,0,,,,,placer's own buffering off; registers out of the channels in later runs
 fxc_top_05,2026-12-20,fxc_top,fdbb909,detailed placement,-162.5,-1448,,0,,,views of the routed tile (103.68 x 51.84 um); scan_en 163 ps short with a 200 ps budget
 fxc_top_06,2026-12-20,fxc_top,d2b9e45,detailed placement,1.9,0,,0,,,scan pins take no time outside; die 428.27 x 264.87 um (1.62:1); static IR 1.11% of 2%
-fxc_top_07,2026-12-20,fxc_top,pending,global route,,,,,,,stopped at pin access: 1540 tile side pins on M4 off the top's tracks; tile origins now on a 0.432 x 2.16 um grid
-fxc_top_08,2026-12-20,fxc_top,pending,detailed route,-582.3,-70400,-8.4,1,0,4885,repair after global route added 12724 buffers over the tiles (overflow 7750 on the way); stopped in the ECO
-fxc_top_09,2026-12-20,fxc_top,pending,ECO,61.8,0,9.4,1,0,3688,no repair after global route; ECO added 833 hold buffers; top registers' clock spread 65 ps at SS
-fxc_tile_06,2026-12-19,fxc_tile,pending,GDS,33.6,0,10.5,0,0,3033.3,TILE_GROWTH 1.2: routed tile 52.4% utilized; under the 55 to 65% band; clock 157 ps at SS with 12 ps skew
-fxc_tile_07,2026-12-20,fxc_tile,pending,sign-off,41.1,0,8.6,0,0,3041.6,TILE_GROWTH 1.08: outline 103.68 x 51.84 um; 58.2% utilized; SLVT 14.1%; figures from sign-off; SIGNOFF PASS
-fxc_top_10,2026-12-20,fxc_top,pending,sign-off,88.2,0,8.4,0,0,3621.2,tree skew bound 20 ps; figures from sign-off; IR 1.51% of 2%; drc 0 non-stock markers; SIGNOFF FAIL on sdc (scan budgets of 0 ns) equiv and rtl (16 tile scan inputs) and record
-fxc_top_11,2026-12-20,fxc_top,pending,sign-off,108.6,0,8.0,0,0,3681.7,scan chain ends 200 ps outside; timing and routing checks only; sdc passes; 2 pins over the slew limit at SS behind an ECO hold buffer
+fxc_top_07,2026-12-20,fxc_top,17b027c,global route,,,,,,,stopped at pin access: 1540 tile side pins on M4 off the top's tracks; tile origins now on a 0.432 x 2.16 um grid
+fxc_top_08,2026-12-20,fxc_top,17b027c,detailed route,-582.3,-70400,-8.4,1,0,4885,repair after global route added 12724 buffers over the tiles (overflow 7750 on the way); stopped in the ECO
+fxc_top_09,2026-12-20,fxc_top,17b027c,ECO,61.8,0,9.4,1,0,3688,no repair after global route; ECO added 833 hold buffers; top registers' clock spread 65 ps at SS
+fxc_tile_06,2026-12-19,fxc_tile,ec95659,GDS,33.6,0,10.5,0,0,3033.3,TILE_GROWTH 1.2: routed tile 52.4% utilized; under the 55 to 65% band; clock 157 ps at SS with 12 ps skew
+fxc_tile_07,2026-12-20,fxc_tile,ec95659,sign-off,41.1,0,8.6,0,0,3041.6,TILE_GROWTH 1.08: outline 103.68 x 51.84 um; 58.2% utilized; SLVT 14.1%; figures from sign-off; SIGNOFF PASS
+fxc_top_10,2026-12-20,fxc_top,17b027c,sign-off,88.2,0,8.4,0,0,3621.2,tree skew bound 20 ps; figures from sign-off; IR 1.51% of 2%; drc 0 non-stock markers; SIGNOFF FAIL on sdc (scan budgets of 0 ns) equiv and rtl (16 tile scan inputs) and record
+fxc_top_11,2026-12-20,fxc_top,17b027c,sign-off,108.6,0,8.0,0,0,3681.7,scan chain ends 200 ps outside; timing and routing checks only; sdc passes; 2 pins over the slew limit at SS behind an ECO hold buffer

@@ -1,0 +1,32 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 05e2b4a, which set ``TAPS`` to 24 in
+``fxc_pkg``. No sign-off report, review finding or failing test has asked
+for an RTL change since. The whole sign-off run of the tile passed on it
+(``fxc_tile_07``), and the top's whole run (``fxc_top_10``) found no fault
+in the RTL: its open items lie in the scan stitching, one ECO buffer and the
+tile's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen value
+     - Run
+   * - RTL
+     - commit 05e2b4a, 24 taps
+     -
+   * - tile outline
+     - 103.68 × 51.84 µm (2:1)
+     - ``fxc_tile_07``
+   * - block outline
+     - 428.81 × 267.84 µm (1.60:1)
+     - ``fxc_top_11``
+   * - keep-out
+     - 60.05 × 179.28 µm in the north-east corner
+     - ``fxc_top_11``
+
+From here on an RTL change needs a reason from a report, a review or a
+failing test, written in its commit. Coverage (lines and branches, at
+least 90%) runs in CI with the bench and the mutants.
