@@ -120,10 +120,13 @@ when the content of its inputs changes.
 - The top's own registers spread 51 ps against our 35 ps target, mostly in
   the alignment FIFO, whose entries each span about 200 um behind one clock
   gate. The block skew limit (100 ps) is met.
-- Mutant survivors: in the tile, a lost reset of the update product's valid
-  bit, which a reset of the specified length (4 cycles) never shows; in the
-  top, three registers of the packet-path reset handshake, whose timing
-  margins no bench run reaches yet.
+- Mutant survivors (the bars are met, the survivors still want better
+  tests): in the tile, a lost reset of the update product's valid bit,
+  which a reset of the specified length (4 cycles) never shows; in the top,
+  two in the packet-path reset handshake (`port_open` stuck at 1 in the
+  request FIFO's write enable, whose words the following reset wipes, and
+  the close held until the acknowledge, a timing margin no bench run
+  reaches yet).
 - `make signoff` has not yet been run from a clean checkout in one piece.
   The layouts and runs above were made stage by stage from the committed
   scripts.
