@@ -17,3 +17,4 @@ fxc_tile_06,2026-12-19,fxc_tile,ec95659,GDS,33.6,0,10.5,0,0,3033.3,TILE_GROWTH 1
 fxc_tile_07,2026-12-20,fxc_tile,ec95659,sign-off,41.1,0,8.6,0,0,3041.6,TILE_GROWTH 1.08: outline 103.68 x 51.84 um; 58.2% utilized; SLVT 14.1%; figures from sign-off; SIGNOFF PASS
 fxc_top_10,2026-12-20,fxc_top,17b027c,sign-off,88.2,0,8.4,0,0,3621.2,tree skew bound 20 ps; figures from sign-off; IR 1.51% of 2%; drc 0 non-stock markers; SIGNOFF FAIL on sdc (scan budgets of 0 ns) equiv and rtl (16 tile scan inputs) and record
 fxc_top_11,2026-12-20,fxc_top,17b027c,sign-off,108.6,0,8.0,0,0,3681.7,scan chain ends 200 ps outside; timing and routing checks only; sdc passes; 2 pins over the slew limit at SS behind an ECO hold buffer
+fxc_top_12,2026-12-20,fxc_top,d2fca5a,sign-off,108.6,0,8.0,0,0,3681.7,whole run on the final layout with --record; 26 passed; open: equiv and rtl (16 tile scan inputs) and electrical (2 slew pins); record failed only on its own stale pending row; IR and DRC pass

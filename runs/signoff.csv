@@ -14,3 +14,19 @@ fxc_tile,setup_slack_ns,0.04106
 fxc_tile,synth_cells,19249
 fxc_tile,timed_endpoints,9140
 fxc_tile,wire_length_um,111187
+fxc_top,bench_latency_cycles,9
+fxc_top,bench_symbols_per_kcycle,1000
+fxc_top,bench_update_latency_cycles,16
+fxc_top,cell_area_um2,3681.73
+fxc_top,core_area_um2,114622
+fxc_top,die_area_um2,114854
+fxc_top,excepted_endpoints,276
+fxc_top,exceptions,15
+fxc_top,hold_slack_ns,0.008009
+fxc_top,max_delays_ns,15
+fxc_top,period_ns,1
+fxc_top,power_mw,156.953
+fxc_top,setup_slack_ns,0.108604
+fxc_top,synth_cells,10431
+fxc_top,timed_endpoints,22060
+fxc_top,wire_length_um,360740
