@@ -13,10 +13,12 @@ error units, the packet port and parser, reset and scan.
 
 The design is **not signed off**. The tile (`fxc_tile`) passes its whole
 sign-off run (SIGNOFF PASS, run `fxc_tile_07`). The top (`fxc_top`) is
-routed to GDS and its whole sign-off run (`fxc_top_10`) passed timing,
-routing, DRC, LVS, the static drop from the bumps and the tile's level, but
-not equivalence on 16 rewired tile scan inputs. Every open item stands in
-`signoff/pending` and under Open items below.
+routed to GDS, and its whole sign-off run on the final layout (`fxc_top_12`)
+passed timing, clocks, routing, DRC, LVS, the static drop from the bumps and
+the tile's level. Equivalence on 16 rewired tile scan inputs and two slew
+pins stay open, and the run failed `record` on a pending row that it made
+unnecessary, since removed. Every open item stands in `signoff/pending` and
+under Open items below.
 
 RTL freeze is declared at commit 05e2b4a (24 taps). The tile outline that
 follows is 103.68 x 51.84 um and the block outline 428.81 x 267.84 um
@@ -44,9 +46,9 @@ says otherwise.
 | Tile declared against extracted latency | within 15 ps | within 0.1 ps at SS, TT, FF | `fxc_tile_07` | ec95659 |
 | Tile routed utilization | 60% | 58.2% | `fxc_tile_07` | ec95659 |
 | Tile static IR drop | at most 1% | 0.25% | `fxc_tile_07` | ec95659 |
-| Top setup slack, SS / FF | at least 0 | +108.6 / +290.3 ps | `fxc_top_11` | 17b027c |
-| Top hold slack, SS / FF | at least 0 | +30.4 / +8.0 ps | `fxc_top_11` | 17b027c |
-| Top router violations, DRC markers beyond a stock block's | none | 0, 0 | `fxc_top_10` | 17b027c |
+| Top setup slack, SS / FF | at least 0 | +108.6 / +290.3 ps | `fxc_top_12` | d2fca5a |
+| Top hold slack, SS / FF | at least 0 | +30.4 / +8.0 ps | `fxc_top_12` | d2fca5a |
+| Top router violations, DRC markers beyond a stock block's | none | 0, 0 | `fxc_top_12` | d2fca5a |
 | Static IR drop, top's grid, from bumps every 50 um | at most 2% | 1.51% (VDD), 1.20% (VSS) | `fxc_top_10` | 17b027c |
 | Block clock insertion, measured flat, SS | at most 600 ps | 472 ps | `fxc_top_10` | 17b027c |
 | Block clock skew, measured flat, SS | at most 100 ps | 62 ps | `fxc_top_10` | 17b027c |
