@@ -2,9 +2,12 @@
 
 CHECK_THREADS := 4
 
-# Timing: laypnr on one of the check scripts, run from the project root.
+# Timing: laypnr on one of the check scripts, run from the project root,
+# with every gate input timed alone. The second form keeps laypnr's default,
+# in which inputs that carry one signal switch together.
 # $(1) script, $(2) log
-check_timer = $(PNR_EXE) -exit -no_init -no_splash $(1) > $(2) 2>&1
+check_timer = CHECK_SCRIPT=$(1) $(PNR_EXE) -exit -no_init -no_splash tools/inputs_alone.tcl > $(2) 2>&1
+check_timer_joint = $(PNR_EXE) -exit -no_init -no_splash $(1) > $(2) 2>&1
 
 # Simulation: Poppy, four-state, without the cells' timing.
 # $(1) file list, $(2) bench module, $(3) file of plusargs or nothing,
