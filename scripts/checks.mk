@@ -11,7 +11,7 @@ CHECK_FLAT_LIMIT_PS ?= 25
 CHECK_BLOCK_INSERTION_PS ?= 600
 CHECK_BLOCK_SKEW_PS ?= 100
 
-.PHONY: check-hierarchy check-flat-timing check-flat-timing-bad check-flat-clock check-scan-shift check-scan-shift-tile \
+.PHONY: check-hierarchy check-flat-timing check-flat-timing-bad check-flat-joint-bad check-flat-clock check-scan-shift check-scan-shift-tile \
 	check-scan-shift-top check-scan-shift-bad check-x-reset check-x-reset-rtl check-x-reset-netlist \
 	check-x-reset-bad
 
@@ -72,7 +72,7 @@ check_each = status=0; for target in $(1); do $(MAKE) --no-print-directory $$tar
 # Every check and every bad-input case, which passes only when its check
 # refuses the doctored copy.
 check-hierarchy:
-	@$(call check_each,check-flat-timing check-flat-timing-bad check-flat-clock check-scan-shift \
+	@$(call check_each,check-flat-timing check-flat-timing-bad check-flat-joint-bad check-flat-clock check-scan-shift \
 		check-scan-shift-bad check-x-reset check-x-reset-bad)
 
 # Placed top
@@ -93,7 +93,9 @@ $(CHECK_TOP_PLACE)/fxc_top.v $(CHECK_TOP_PLACE)/fxc_top_tree.v $(CHECK_TOP_PLACE
 # At each corner the top is timed twice, once on the tile's view and once
 # with the tile's netlist and parasitics under each of the twelve copies.
 # The worst setup and hold slack through every tile pin must agree within
-# the limit.
+# the limit. A third run times the flat design with inputs that carry one
+# signal switching together, which no view can show. It must not turn a
+# path that met into a miss.
 CHECK_FLAT := $(CHECKS)/flat_timing/$(CHECK_TOP)
 
 check_flat_design = CHECK_CORNER=$(1) CHECK_LIBS='$(CHECK_LIBS_$(1))' CHECK_SDC=$(CHECK_SDC) \
@@ -117,6 +119,10 @@ check-flat-timing-%: $(CHECK_TOP_INPUTS)
 		CHECK_REPORT=$(CHECK_FLAT)/$*.rpt \
 		$(call check_timer,scripts/flat_timing.tcl,$(CHECK_FLAT)/$*_flat.log); \
 	$(call check_verdict,$(CHECK_FLAT)/$*.rpt,$(CHECK_FLAT)/$*_flat.log)
+	@$(call check_flat_design,$*) CHECK_VIEW=joint CHECK_TABLE=$(CHECK_FLAT)/$*_joint.txt \
+		CHECK_MODEL_TABLE=$(CHECK_FLAT)/$*_flat.txt CHECK_REPORT=$(CHECK_FLAT)/$*_joint.rpt \
+		$(call check_timer_joint,scripts/flat_timing.tcl,$(CHECK_FLAT)/$*_joint.log); \
+	$(call check_verdict,$(CHECK_FLAT)/$*_joint.rpt,$(CHECK_FLAT)/$*_joint.log)
 
 # The tile's fast view read at the slow corner must fail the comparison.
 CHECK_FLAT_BAD := $(CHECKS)/flat_timing_bad
@@ -137,6 +143,23 @@ check-flat-timing-bad: $(CHECK_TOP_INPUTS)
 	@grep -q '^FAIL  slow    setup' $(CHECK_FLAT_BAD)/flat.rpt \
 		|| { echo "The comparison failed, but not on setup."; exit 1; }
 	@echo "The comparison refused the fast view at the slow corner, as it should."
+
+# With 600 ps taken from the clk period, paths that met with every input
+# alone must count as missed with inputs switching together.
+check-flat-joint-bad: $(CHECK_TOP_INPUTS)
+	@$(check_need_top)
+	@$(call check_need,$(CHECK_FLAT)/slow_flat.txt, (run make check-flat-timing-slow first))
+	@mkdir -p $(CHECK_FLAT_BAD)
+	@if $(call check_flat_design,slow) CHECK_SDC=tests/cases/fxc_top_tight.sdc CHECK_VIEW=joint \
+	    CHECK_TABLE=$(CHECK_FLAT_BAD)/joint.txt CHECK_MODEL_TABLE=$(CHECK_FLAT)/slow_flat.txt \
+	    CHECK_REPORT=$(CHECK_FLAT_BAD)/joint.rpt \
+	    $(call check_timer_joint,scripts/flat_timing.tcl,$(CHECK_FLAT_BAD)/joint.log); then \
+	  echo "The check with inputs together passed a clock 600 ps short."; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL)' $(CHECK_FLAT_BAD)/joint.rpt
+	@grep -q '^FAIL  slow    setup inputs together: .* [1-9][0-9]* met paths missed' $(CHECK_FLAT_BAD)/joint.rpt \
+		|| { echo "The check with inputs together failed, but not on setup."; exit 1; }
+	@echo "The check with inputs together refused a clock 600 ps short, as it should."
 
 # Flat clock
 CHECK_CLOCK := $(CHECKS)/flat_clock/$(CHECK_TOP)

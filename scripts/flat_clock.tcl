@@ -12,10 +12,12 @@ set failures 0
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set arrivals [dict create]
+  set middles {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set owner [lindex [split [get_full_name $pin] /] 0]
     if {![string match u_tile_r*_c* $owner]} {
       set owner top
+      lappend middles [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
     }
     dict lappend arrivals $owner [get_property $pin arrival_max_rise]
   }
@@ -45,6 +47,14 @@ foreach clock [all_clocks] {
     set high [tcl::mathfunc::max {*}$times]
     say [format "        %-13s %5d registers, arrivals %6.1f to %6.1f ps, spread %5.1f ps" \
       $owner [llength $times] $low $high [expr {$high - $low}]]
+  }
+
+  # Reference edge of the port budgets
+  # The budgets count from the mean arrival at the top's own registers,
+  # midway between early and late, which chip integration needs.
+  if {[llength $middles] > 0} {
+    say [format "        port budgets count from %6.1f ps (mean of %d top registers)" \
+      [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}] [llength $middles]]
   }
 }
 exit [expr {$failures > 0}]

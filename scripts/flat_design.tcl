@@ -57,7 +57,7 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # The tile's file is read once for each copy, under that copy's name.
 read_spef $::env(CHECK_TOP_SPEF)
-if {$view eq "flat"} {
+if {$view ne "model"} {
   foreach tile $tiles {
     read_spef -path [get_full_name $tile] $::env(CHECK_TILE_SPEF)
   }

@@ -38,6 +38,62 @@ if {$view eq "model"} {
   exit 0
 }
 
+# Inputs switching together
+# Compared with the flat run in which every input switches alone. No view
+# can carry the change, so it is judged by whether it turns a met path
+# into a miss. Port paths count here from the clock pin, not from the mean
+# arrival as in sign-off, so slack alone is not the measure.
+if {$view eq "joint"} {
+  set alone [dict create]
+  set file [open $::env(CHECK_MODEL_TABLE)]
+  while {[gets $file line] >= 0} {
+    dict set alone [lindex $line 0] [lrange $line 2 3]
+  }
+  close $file
+
+  set failures 0
+  set file [open $::env(CHECK_TABLE)]
+  set rows [split [string trim [read $file]] "\n"]
+  close $file
+  foreach kind {setup hold} column {2 3} {
+    set compared 0
+    set change 0.0
+    set changed_pin "-"
+    set broken {}
+    foreach line $rows {
+      set pin [lindex $line 0]
+      set slack [lindex $line $column]
+      if {![dict exists $alone $pin]} {
+        say "FAIL  $corner $pin is not in the table of inputs switching alone"
+        incr failures
+        continue
+      }
+      set other [lindex [dict get $alone $pin] [expr {$column - 2}]]
+      if {$slack eq "-" || $other eq "-"} {
+        continue
+      }
+      incr compared
+      if {abs($slack - $other) > abs($change)} {
+        set change [expr {$slack - $other}]
+        set changed_pin $pin
+      }
+      if {$other >= 0 && $slack < 0} {
+        lappend broken $pin
+      }
+    }
+    set verdict [expr {$compared > 0 && [llength $broken] == 0 ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+      incr failures
+    }
+    say [format "%s  %-7s %-5s inputs together: %4d pins, largest change %+6.1f ps at %s, %d met paths missed" \
+      $verdict $corner $kind $compared $change $changed_pin [llength $broken]]
+    foreach pin [lrange $broken 0 9] {
+      say "        $kind missed through $pin"
+    }
+  }
+  exit [expr {$failures > 0}]
+}
+
 # Comparison
 set limit $::env(CHECK_LIMIT_PS)
 set model [dict create]
