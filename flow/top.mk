@@ -75,7 +75,7 @@ $(TOP_STAMPS)/floorplan.sum: FORCE
 		$(TOP_OTHER_VARS)))
 
 $(TOP_STAMPS)/place.sum: FORCE
-	$(call content_stamp,$(addprefix $(TOP_SCRIPTS)/,scan_stitch.tcl top_place_repair.tcl),\
+	$(call content_stamp,$(addprefix $(TOP_SCRIPTS)/,top_scan_stitch.tcl top_place_repair.tcl),\
 		$(call top_settings,$(TOP_PLACE_VARS)))
 
 $(TOP_STAMPS)/cts.sum: FORCE

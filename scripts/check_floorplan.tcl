@@ -143,7 +143,7 @@ proc clock_root {net} {
 
 # Returns {flops tiles error}: the scan flops from scan-in to scan-out,
 # the tile chains passed as {instance chain}, and why the walk stopped
-# early, if it did. Top flops must all come before the first tile.
+# early, if it did. Top flops must all come after the last tile.
 proc trace_chain {chain} {
   global block
   set in_port [$block findBTerm scan_in\[$chain\]]
@@ -171,12 +171,12 @@ proc trace_chain {chain} {
       if {![regexp {^scan_out\[([0-9]+)\]$} [[$driver getMTerm] getName] -> tile_chain]} {
         return [list {} {} "passes through [$inst getName]/[[$driver getMTerm] getName]"]
       }
-      if {[llength $flops] > 0} {
-        return [list {} {} "has top flops after tile [$inst getName]"]
-      }
       lappend tiles [list [$inst getName] $tile_chain]
       set net [[$inst findITerm scan_in\[$tile_chain\]] getNet]
     } elseif {[is_scan_flop $inst]} {
+      if {[llength $tiles] > 0} {
+        return [list {} {} "has top flop [$inst getName] ahead of tile [lindex $tiles end 0]"]
+      }
       lappend flops $inst
       set net [[$inst findITerm SI] getNet]
     } else {
@@ -222,7 +222,7 @@ proc check_chains {expected} {
       }
       dict set seen [$flop getName] $chain
     }
-    if {[llength $tiles] == 0 && [llength $flops] > 0} {
+    if {[llength $flops] > 0} {
       set last [[lindex $flops end] getName]
       foreach pattern $avoid_last {
         if {[string match $pattern $last]} {
@@ -233,7 +233,7 @@ proc check_chains {expected} {
     lappend lengths [llength $flops]
     set detail [format "%4d flops on %s" [llength $flops] $clock]
     if {[llength $tiles] > 0} {
-      append detail ", then tile chains [join [lmap tile $tiles {join $tile .}] {, }]"
+      set detail "tile chains [join [lmap tile $tiles {join $tile .}] {, }], then [llength $flops] flops on $clock"
     }
     check "scan chain $chain" [expr {[llength $problems] == 0}] \
       [expr {[llength $problems] == 0 ? $detail : [join $problems "; "]}]
@@ -486,8 +486,9 @@ proc check_fxc_top {} {
   check_clock_pin clk
   check_layers M7 ""
 
-  # Chain c takes tile chains 3c to 3c+2, tile chain n being chain n mod 4
-  # of tile n div 4, and tile t sitting in row t div 3, column t mod 3.
+  # Chain c takes tile chains 3c to 3c+2 and then its top flops, tile chain
+  # n being chain n mod 4 of tile n div 4, and tile t sitting in row t div 3,
+  # column t mod 3.
   set expected [dict create]
   for {set chain 0} {$chain < 16} {incr chain} {
     set want {}
@@ -498,7 +499,13 @@ proc check_fxc_top {} {
     dict set expected $chain [list clk $want]
   }
   dict set expected 16 [list mgmt_clk {}]
-  check_chains $expected
+  set lengths [check_chains $expected]
+  if {[llength $lengths] == 17} {
+    set segments [lrange $lengths 0 15]
+    set spread [expr {[tcl::mathfunc::max {*}$segments] - [tcl::mathfunc::min {*}$segments]}]
+    check "segment balance" [expr {$spread <= 1}] \
+      "[tcl::mathfunc::min {*}$segments] to [tcl::mathfunc::max {*}$segments] top flops on each clk chain"
+  }
 }
 
 # Settings, then the placed design where there is one

@@ -149,7 +149,7 @@ class Tracer:
         self.tables = {}
 
     def table(self, name, scan_in, scan_out):
-        """Per chain: flops, inversions, own flops and lower chains passed; and flops on no chain."""
+        """Per chain: flops, inversions, own flops and its parts in order; and flops on no chain."""
         if name in self.tables:
             return self.tables[name]
         module = self.modules[name]
@@ -177,7 +177,7 @@ class Tracer:
             chain = int(bit[bit.index("[") + 1:-1])
             net = bit
             flops = inversions = own = 0
-            lower = []
+            parts = []
             while True:
                 net = module.aliases.get(net, net)
                 if net in inputs:
@@ -192,7 +192,7 @@ class Tracer:
                     sub = self.table(master, scan_in, scan_out)[0][number]
                     flops += sub["flops"]
                     inversions += sub["inversions"]
-                    lower.append(f"{instance}.{number}")
+                    parts.append(f"{instance}.{number}")
                     port_bits = bits_of(scan_in, self.modules[master].ranges)
                     net = pins[scan_in][port_bits.index(f"{scan_in}[{number}]")]
                 elif is_scan_flop(pins):
@@ -201,6 +201,10 @@ class Tracer:
                     seen[instance] = chain
                     flops += 1
                     own += 1
+                    if parts and isinstance(parts[-1], int):
+                        parts[-1] += 1
+                    else:
+                        parts.append(1)
                     inversions += pin == "QN"
                     net = pins["SI"][0]
                 elif re.match(r"(BUF|HB|CKBUF)", master):
@@ -210,7 +214,7 @@ class Tracer:
                     net = next(bits[0] for p, bits in pins.items() if self.cells[master].get(p) == "INPUT")
                 else:
                     raise SystemExit(f"{name}: chain {chain} passes through {master} {instance}")
-            chains[chain] = {"flops": flops, "inversions": inversions, "own": own, "lower": list(reversed(lower))}
+            chains[chain] = {"flops": flops, "inversions": inversions, "own": own, "parts": list(reversed(parts))}
 
         missed = sorted(instance for master, instance, pins in module.instances
                         if master in self.cells and is_scan_flop(pins) and instance not in seen)
@@ -233,9 +237,10 @@ def main():
     chains, missed = tracer.table(options.top, "scan_in", "scan_out")
 
     print(f"{options.top}: {len(chains)} chains")
-    print(f"  {'chain':>5} {'flops':>6} {'inverts':>7} {'own':>5}  lower chains")
+    print(f"  {'chain':>5} {'flops':>6} {'inverts':>7} {'own':>5}  scan-in to scan-out (lower chains, own flops)")
     for number, chain in sorted(chains.items()):
-        print(f"  {number:5d} {chain['flops']:6d} {chain['inversions'] % 2:7d} {chain['own']:5d}  {' '.join(chain['lower'])}")
+        parts = [f"{part} own" if isinstance(part, int) else part for part in chain["parts"]]
+        print(f"  {number:5d} {chain['flops']:6d} {chain['inversions'] % 2:7d} {chain['own']:5d}  {', '.join(parts)}")
 
     failed = False
     for name, (sub_chains, sub_missed) in tracer.tables.items():

@@ -377,7 +377,7 @@ lib = { slow = "build/fxc_tile/views/fxc_tile_slow.lib", typical = "build/fxc_ti
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top segments of chains 0 to 15 and all of chain 16 are stitched after placement, between each scan_in port and the first tile chain of its chain, while the RTL wires the tile chains straight to the ports and ties scan_out[16] low"
+reason = "the top segments of chains 0 to 15 and all of chain 16 are stitched after placement in front of each scan_out port, behind the last tile chain of chains 0 to 15 and behind scan_in[16] on chain 16, while the RTL wires the tile chains straight to the ports and ties scan_out[16] low"
 
 # Port budgets beyond the specification's
 # Scan pins carry nothing at speed. The chain ends take 200 ps outside, which

@@ -53,8 +53,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Scan
-# Chains 0 to 15 are clk chains, each a top segment ahead of three tile
-# chains, and chain 16 holds the mgmt_clk flops. No chain may end on a
+# Chains 0 to 15 are clk chains, each three tile chains followed by a top
+# segment, and chain 16 holds the mgmt_clk flops. No chain may end on a
 # synchronizer's first stage.
 export SCAN_ENABLE = scan_en
 export SCAN_IN = scan_in
@@ -62,7 +62,7 @@ export SCAN_OUT = scan_out
 export SCAN_GROUPS = clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} mgmt_clk {16}
 export SCAN_AVOID_LAST = *.stage1_q*
 export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_scan_swap.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_scan_stitch.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60

@@ -178,10 +178,9 @@ dict for {clock numbers} $groups {
 }
 
 # Wiring
-# SI of the first flop joins the scan-in port. Where that net already feeds
-# something (a lower level's chain), those loads move behind the last flop.
-# Otherwise the chain ends at the scan-out port, whose constant is cut off
-# where it enters the buffers in front of the port.
+# SI of the first flop joins the scan-in port, and the chain ends at the
+# scan-out port, whose constant is cut off where it enters the buffers in
+# front of the port.
 proc flop_output {inst} {
   set iterm [$inst findITerm QN]
   set net [$iterm getNet]
@@ -219,17 +218,6 @@ dict for {number chain} $chains {
     }
     $si connect $previous
     set previous [flop_output $inst]
-  }
-  set first [lindex $order 0]
-  set loads [lsearch -all -inline -not [$head getITerms] [$first findITerm SI]]
-
-  if {[llength $loads] > 0} {
-    foreach load $loads {
-      $load disconnect
-      $load connect $previous
-    }
-    dict set chains $number [list $clock $order $previous]
-    continue
   }
 
   set tail [$block findBTerm $::env(SCAN_OUT)\[$number\]]

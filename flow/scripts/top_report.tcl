@@ -123,7 +123,7 @@ puts $out [format "  SLVT share         %.1f%% of %d cells" [expr {100.0 * $slvt
 # Scan chains
 # Each chain is traced back from its end, through buffers and the top's
 # flops, to a tile's scan output or the scan-in port. Chain c must run from
-# scan_in[c] through its top segment and then tile chains 3c to 3c + 2, tile
+# scan_in[c] through tile chains 3c to 3c + 2 and then its top segment, tile
 # chain n being chain n % 4 of tile n / 4. Chain 16 holds top flops alone.
 proc trace_back {net} {
   set flops 0
@@ -188,12 +188,15 @@ for {set chain 0} {$chain < 17} {incr chain} {
     if {$found ne $expected} {
       lappend faults "$found where $expected should be"
     }
+    if {$count > 0 && $hop ne [lindex $hops end]} {
+      lappend faults "$count top flops behind $expected"
+    }
   }
   if {[llength $faults] > 0} {
     incr broken
   }
-  set tiles [expr {$chain < 16 ? [format ", then tile chains %d to %d" [expr {3 * $chain}] [expr {3 * $chain + 2}]] : ""}]
-  puts $out [format "  %-3d %4d top flops%s%s" $chain $flops $tiles [expr {[llength $faults] ? ", BROKEN: [join $faults {; }]" : ""}]]
+  set tiles [expr {$chain < 16 ? [format "tile chains %d to %d, then " [expr {3 * $chain}] [expr {3 * $chain + 2}]] : ""}]
+  puts $out [format "  %-3d %s%d top flops%s" $chain $tiles $flops [expr {[llength $faults] ? ", BROKEN: [join $faults {; }]" : ""}]]
 }
 puts $out "  chains not as specified: $broken"
 close $out
