@@ -3,6 +3,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
+# Cells for the repairs
+# A script of our own gets no dont-use list from the flow. Without it the
+# hold repair took the platform's weak delay cells, one of which broke the
+# slew limit on a long wire.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Extracted wires at both corners
 # The SDC is read again on the routed tree, so its port delays sit at the
 # registers' mean clock arrival as sign-off places them. A load set after
