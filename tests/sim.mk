@@ -4,7 +4,8 @@ SIM_DIR    := build/sim
 SIM_TOP    := fxc_tb
 SIM_PERIOD := 1
 SIM_TESTS  := workload line_rate config small_step saturation readback \
-              overflow underflow packets core_reset core_reset_slow mgmt_reset
+              overflow underflow packets core_reset core_reset_slow mgmt_reset \
+              convergence reset_mid_packet reset_pending_step
 
 # Package first, then the rest of the RTL, the model and the bench
 SIM_RTL    := $(wildcard rtl/fxc_pkg.sv) $(filter-out rtl/fxc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
