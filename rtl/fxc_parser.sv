@@ -1,7 +1,8 @@
 // Packet parser and configuration registers. Requests arrive as a header word
 // and one argument word. The parser stores the pair, executes it in the next
 // cycle, and stops taking words until any response has been written, so
-// requests run strictly in order. The step and freeze registers of each tile
+// requests run strictly in order. Only a header has bit 15 set, in either
+// direction, so a coefficient leaves as two bytes behind its header. The step and freeze registers of each tile
 // reach the tile pins through two registers, the first of which also applies
 // the freeze forced by a broken sample pairing.
 
@@ -47,6 +48,7 @@ module fxc_parser #(
     EXECUTE,
     READ_WAIT,
     SEND_HEADER,
+    SEND_HIGH,
     SEND_DATA
   } state_t;
 
@@ -55,6 +57,7 @@ module fxc_parser #(
   logic [4:0]  argument_q;
   logic [14:0] response_header_q;
   logic [15:0] response_word_q;
+  logic        response_bytes_q;
   logic [3:0]  read_tile_q;
   logic [1:0]  wait_count_q;
   logic [4:0]  rdbk_tap_q;
@@ -171,6 +174,12 @@ module fxc_parser #(
 
         SEND_HEADER: begin
           if (response_ready) begin
+            state_q <= response_bytes_q ? SEND_HIGH : SEND_DATA;
+          end
+        end
+
+        SEND_HIGH: begin
+          if (response_ready) begin
             state_q <= SEND_DATA;
           end
         end
@@ -200,18 +209,28 @@ module fxc_parser #(
     if (executing && opcode == OP_READ_COEF) begin
       read_tile_q <= tile;
       response_header_q <= {OP_READ_COEF, tile, tag};
+      response_bytes_q <= 1'b1;
     end
     if (executing && opcode == OP_READ_STATUS) begin
       response_header_q <= {OP_READ_STATUS, 4'd0, tag};
       response_word_q <= status;
+      response_bytes_q <= 1'b0;
     end
     if (state_q == READ_WAIT && wait_count_q == 2'(READ_LATENCY - 1)) begin
       response_word_q <= selected_coef;
     end
   end
 
-  assign response_valid = state_q == SEND_HEADER || state_q == SEND_DATA;
-  assign response_data = (state_q == SEND_HEADER) ? {1'b1, response_header_q} : response_word_q;
+  // Response words
+  assign response_valid = state_q == SEND_HEADER || state_q == SEND_HIGH || state_q == SEND_DATA;
+
+  always_comb begin
+    case (state_q)
+      SEND_HEADER: response_data = {1'b1, response_header_q};
+      SEND_HIGH: response_data = {8'd0, response_word_q[15:8]};
+      default: response_data = response_bytes_q ? {8'd0, response_word_q[7:0]} : response_word_q;
+    endcase
+  end
   assign rdbk_tap = rdbk_tap_q;
 
   // Configuration registers, cleared by the core reset alone
