@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed once before any design work, against the
+The plan was reviewed before any design work, against the
 requirements alone, by working concrete cases through it and recomputing
 its budgets. Each finding came with a failing case, and the plan was
 fixed as the table shows. The last column names the bench run or the
@@ -142,3 +142,67 @@ tile edge, the layer assignments, the clock trunk (about 200 ps against
 250 ps), the cell counts and the SLVT share. The IR split of 1% in the
 tile and 2% in the top could not be shown to fail, but a first estimate of
 1.4 to 2.1% for the top keeps it on the list of risks.
+
+A second reading of the plan, again by working cases through it, found
+four more cases. R11 and R14 held only against the wording of the plan,
+since the design already defined the update in integers and counted the
+budgets from the registers' mean clock arrival, but neither rule was
+stated where the case looked for it. R12 held against the design on the
+response side. R13 did not hold, because the design already held the
+parser in reset from the first cycles of a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R11
+     - Read as 2\ :sup:`−s` · *e* · *a* added to a Q1.15 coefficient, the
+       update moves the estimate by about 10 times the error even at
+       *s* = 15, so the loop diverges at every step size, and a model
+       written from the same formula agrees bit for bit.
+     - high
+     - The update is defined in integers on the 32-bit accumulator, which
+       gives a gain of about 12 × 2\ :sup:`−s` for the 72 taps of a victim.
+       The plan now derives which *s* converge with the 10-symbol loop
+       delay (3 and above, 5 and above for under 1 dB of excess error).
+     - ``model/lms_stability.py``. Bench run ``convergence``, in which the
+       residual crosstalk must fall by 20 dB at *s* = 8.
+   * - R12
+     - A core reset alone can cut a packet while the management processor
+       runs on. A late argument word is taken for a header, and a response
+       cut after its header makes the processor take the next header for
+       the coefficient, which uses all 16 bits.
+     - high
+     - On requests bit 15 already marked the header, so the parser drops
+       the late argument as malformed. Responses now follow the same rule,
+       with the coefficient sent as two bytes behind its header, so the
+       processor finds a cut response at the next header.
+     - Bench run ``reset_mid_packet``, with a core reset after each word
+       of a request and of a response.
+   * - R13
+     - A request waiting in the pkt_in FIFO is executed between the end of
+       a short core reset and the parser's own reset by the handshake, and
+       the configuration keeps a value that the reset should have cleared.
+     - high
+     - None needed. The core's request to close the port is held until
+       the close returns, and it holds the parser in reset from the fourth
+       ``clk`` edge of the reset until the FIFOs have been reset. The
+       configuration registers are cleared over the same edges.
+     - Bench run ``reset_pending_step``, with a four-cycle core reset at
+       several ``mgmt_clk`` phases and a STEP and a FREEZE queued.
+   * - R14
+     - The port budgets name no reference edge. Counted from the ``clk``
+       pin, an insertion delay of 550 ps leaves 25 ps for the output
+       register of ``cs_data`` and times ``fdec_data`` against a capture
+       edge that the decoder never sees.
+     - medium
+     - The constraints count every budget from the mean clock arrival at
+       the block's own registers, which sign-off checks, and the interface
+       now says so and gives that arrival for chip-level clock balancing.
+     - Sign-off timing and port-skew checks of the top. The flat clock
+       script prints the mean arrival at each corner.

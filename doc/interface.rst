@@ -172,6 +172,25 @@ Its bound is 32 symbols, which is 32 cycles at full rate. The largest D
 that full-rate traffic can run at without overflow is derived in the plan
 (Alignment FIFO).
 
+Budgets and clock arrival
+-------------------------
+
+A budget in the port table is the time the outside logic takes from its
+register's clock edge to our port, or from our port to its register.
+It counts from the mean arrival of ``clk`` (or ``mgmt_clk``) at the
+block's own registers, not from the edge at the ``clk`` pin. The chip's
+clock tree must deliver the edge to the equalizer's, the decoder's and the
+management processor's registers at that arrival, within their own skew.
+Every register on a port path is within 30 ps of the mean (sign-off's port
+skew). The flat clock script prints the mean at each corner. On the
+layout of run fxc_top_12 it is 386 ps for ``clk`` and 99 ps for
+``mgmt_clk`` at SS.
+
+For example, ``cs_data`` has 1000 − 400 = 600 ps from the mean edge at our
+output registers to the decoder's register, which takes its edge at the
+same time. Counted from the ``clk`` pin instead, the block's insertion
+delay would come out of the decoder's share.
+
 Packet stream
 -------------
 
@@ -223,12 +242,31 @@ reset waits with its valid held.
 ``rst_n`` must stay low for at least 4 ``clk`` cycles and ``mgmt_rst_n``
 for at least 4 ``mgmt_clk`` cycles.
 
+A core reset alone can cut a packet in either direction, because the
+management processor is not reset with the core and sees only
+``pkt_in_ready`` and ``pkt_out_valid`` at 0. Each case resolves by bit 15
+(Packets):
+
+- When the port closed between a request's header and its argument, the
+  argument is the first word after the port reopens. The parser drops it
+  and sets status bit malformed, and the next header starts a new request.
+- When the port closed inside a response, the words not yet taken are
+  flushed. The processor sees the next header before the response is
+  complete and drops the response.
+- Requests still in the pkt_in FIFO are flushed. The parser is held in
+  reset from ``clk`` edge a0 + 4 until both FIFOs have been reset, and the
+  configuration registers from edge a0 + 3 until edge t0 + 2, so a request
+  from before the reset never changes the configuration after it. This
+  holds for the shortest ``rst_n`` too, since the request to close the
+  port is held until the close comes back.
+
 
 Packets
 =======
 
-Every request is a header word followed by one argument word.
-Responses are two words: a header and a data word.
+Every request is a header word followed by one argument word. A response
+is a header followed by one or two data words. Only a header has bit 15
+set, in both directions, so bit 15 frames every packet.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -273,7 +311,8 @@ rows and columns).
      - READ_COEF
      - [4:0] tap
      - reads one coefficient of tile 0 to 11
-     - ``{1'b1, 3'd3, tile, tag}``, then the coefficient (Q1.15)
+     - ``{1'b1, 3'd3, tile, tag}``, then ``{8'd0, coef[15:8]}`` and
+       ``{8'd0, coef[7:0]}`` of the Q1.15 coefficient
    * - 4
      - READ_STATUS
      - ignored
@@ -290,15 +329,17 @@ rows and columns).
      - none
      - none
 
-The data word of a response can have bit 15 set (a negative coefficient),
-so the processor frames responses by counting two words, not by bit 15.
+A coefficient uses all 16 bits, so it leaves as two bytes, high byte
+first, and no data word can be taken for a header. The processor starts a
+response at each word with bit 15 set. A response whose words stop before
+the next header was cut by a reset (see below) and is dropped.
 
 Some examples, in hexadecimal:
 
 - STEP *s* = 10 to tile 5 with tag 0x2A is ``952A 000A``.
 - FREEZE of all tiles with tag 0x01 is ``AF01 0001``.
-- READ_COEF of tap 19 of tile 11 with tag 0x07 is ``BB07 0013``, and its
-  response is ``BB07`` followed by the coefficient.
+- READ_COEF of tap 19 of tile 11 with tag 0x07 is ``BB07 0013``. With a
+  coefficient of −64 (``FFC0``) its response is ``BB07 00FF 00C0``.
 - READ_STATUS with tag 0x10 is ``C010 0000``, and its response is ``C010``
   followed by the status word.
 
@@ -321,7 +362,7 @@ Order and flow
 The parser runs on ``clk`` and serves one request at a time, in arrival
 order. It takes a request once its argument word has crossed the pkt_in
 FIFO (16 words) and the previous request has been served. A request that
-has a response holds the parser until both words of the response are in
+has a response holds the parser until every word of the response is in
 the pkt_out FIFO (16 words). While it waits, the parser reads nothing more
 from pkt_in, so that FIFO fills and ``pkt_in_ready`` falls. Nothing is
 lost or reordered.

@@ -177,6 +177,44 @@ F + 13 + *j*, ten edges later. At full rate the first final estimate to
 include the update of symbol *m* is that of symbol *m* + 10, so the
 adaptation delay is 10 symbols.
 
+The step exponent decides whether the loop converges with that delay. One
+update changes a victim's estimate by *e* Σ (2\ *a*\ :sub:`k` − 15)\ :sup:`2`
+2\ :sup:`−(s + 9)` sample LSB, summed over the 72 taps of its three tiles.
+The mean of (2\ *a* − 15)\ :sup:`2` is 85, so the gain of one update is
+about 6,120 × 2\ :sup:`−(s + 9)`, or 12 × 2\ :sup:`−s`. Without delay the
+loop would need a gain under 2, and with 10 symbols of delay it needs much
+less. The integer model ``model/lms_stability.py`` runs the loop with the
+update and delay above, three aggressors of 24 decaying taps, correct
+decisions and 2 LSB of noise. Its output gives the mean square error in
+the last tenth of each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - *s*
+     - Gain of one update
+     - Error after convergence
+   * - 0 to 2
+     - 12 to 3
+     - diverges, coefficients at their limits (64 dB)
+   * - 3
+     - 1.5
+     - converges, 17 dB (11 dB above the noise)
+   * - 4
+     - 0.75
+     - 8.5 dB
+   * - 5 to 8
+     - 0.37 to 0.05
+     - 7.1 to 6.3 dB
+
+So *s* must be at least 3, and 5 or more keeps the excess error under
+1 dB. The reset value 12 converges 16 times slower than 8, with a time
+constant of about 2\ :sup:`s + 9` / 85 symbols for each tap (25,000
+symbols at *s* = 12). The parser accepts every *s* from 0 to 15, but
+the processor must not set an *s* below 3, since the loop then diverges.
+Bench run ``convergence`` shows the residual crosstalk falling at
+*s* = 8 on the RTL.
+
 
 Tiles, rows and columns
 =======================
@@ -787,22 +825,34 @@ All flops are on scan chains. The tile has four balanced chains
 placement. In the
 tile's RTL ``scan_out`` is 0 and ``scan_in`` is unread until stitching.
 
-The top has 17 chains. Chains 0 to 15 each start with a segment of the
-top's ``clk`` flops, inserted in layout, followed by three tile chains.
-Tile chain *n* (0 to 47) is chain *n* mod 4 of tile *n* div 4, and top
-chain *c* takes tile chains 3\ *c*, 3\ *c* + 1 and 3\ *c* + 2. Chain 16
-holds the ``mgmt_clk`` flops alone, so no chain crosses clock domains. The
-top's RTL already connects each ``scan_in[c]`` through its three tile
-chains to ``scan_out[c]`` and ties ``scan_out[16]`` to 0. In the table,
-*t*.\ *k* means chain *k* of tile *t*.
+The top has 17 chains. Chains 0 to 15 each start with three tile chains
+and end with a segment of the top's ``clk`` flops. Tile chain *n* (0 to
+47) is chain *n* mod 4 of tile *n* div 4, and top chain *c* takes tile
+chains 3\ *c*, 3\ *c* + 1 and 3\ *c* + 2. Chain 16 holds the
+``mgmt_clk`` flops alone, so no chain crosses clock domains. The top's RTL
+already connects each ``scan_in[c]`` through its three tile chains to
+``scan_out[c]`` and ties ``scan_out[16]`` to 0.
+
+The top segments are inserted in layout, after a first placement, in
+front of the ``scan_out`` ports. Each one takes its input from the last
+tile chain's ``scan_out`` pin and drives the ``scan_out`` port, so the
+tile pins keep the nets of the RTL and only the drivers of the
+``scan_out`` ports change. The 4,609 ``clk`` flops of the top are shared
+out in runs of 288 or 289, by their place round the tile array, and each
+run starts near its tile pin and ends as near to its port on the south
+edge as the run allows. Chain 16 runs from ``scan_in[16]`` through all
+``mgmt_clk`` flops to ``scan_out[16]``.
+
+In the table, *t*.\ *k* means chain *k* of tile *t*. Every chain from 0
+to 15 then ends with its top segment.
 
 .. list-table::
    :header-rows: 1
 
    * - Top chain
-     - Tile chains
+     - Tile chains, in order
      - Top chain
-     - Tile chains
+     - Tile chains, in order
    * - 0
      - 0.0, 0.1, 0.2
      - 8
@@ -926,6 +976,19 @@ of the RTL. The tile is tested where it stands, through the top.
    * - ``mgmt_reset``
      - management reset alone in mid-packet with the datapath running, and
        a packet in the first ``mgmt_clk`` cycle after it ends
+   * - ``convergence``
+     - every tile at *s* = 8 on the FEXT channel from zero coefficients.
+       The residual at ``cs_data`` must fall by 20 dB over ten windows of
+       1,000 cycles and end under 1 LSB\ :sup:`2`
+   * - ``reset_mid_packet``
+     - core resets after each word of a request and of a READ_COEF
+       response, with the processor running on. The late argument is
+       dropped as malformed and the cut response is dropped at the next
+       header
+   * - ``reset_pending_step``
+     - STEP and FREEZE queued behind a stalled parser, then core resets of
+       4 and 5 cycles at four ``mgmt_clk`` phases. The configuration must
+       come out of each at its reset values
 
 Each run also checks that ``cs_valid``, ``pkt_in_ready`` and
 ``pkt_out_valid`` stay known after reset. The workload prints three
