@@ -13,9 +13,25 @@ report_clock_latency -digits 1 -include_internal_latency
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Port buffers
+# Sign-off wants a buffer at every port that switches. Setup repair removed
+# the one in front of the mgmt_rst_n synchronizer, so the buffers next to
+# the ports are held for the repair.
+set port_buffers {}
+foreach port [get_ports *] {
+  foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_property $cell liberty_cell] is_buffer]} {
+      lappend port_buffers $cell
+    }
+  }
+}
+set_dont_touch $port_buffers
+
 # Setup, then hold, at both corners
 repair_timing_helper -setup
 repair_timing_helper -hold
+unset_dont_touch $port_buffers
 
 # Legal places for the new buffers
 detailed_placement

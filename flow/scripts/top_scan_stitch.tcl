@@ -351,6 +351,13 @@ dict for {number chain} $chains {
   }
   $hook disconnect
   $hook connect $previous
+
+  # The tile's scan-out net keeps the port's name from the RTL. A written
+  # netlist would read that name as a second driver of the port.
+  set head [dict get $ends $number head]
+  if {[$head getName] eq [[dict get $ends $number port] getName]} {
+    $head rename "scan_tiles_out_$number"
+  }
   if {[dict get $ends $number tie] ne ""} {
     lappend ties [dict get $ends $number tie]
   }
