@@ -46,15 +46,15 @@
       "+test=workload",
       "+test=line_rate",
       "+test=config",
-      "+test=small_step",
+      "+test=small_step,convergence",
       "+test=saturation",
       "+test=readback",
-      "+test=overflow",
-      "+test=underflow",
+      "+test=overflow,underflow",
       "+test=packets",
       "+test=core_reset",
       "+test=core_reset_slow",
-      "+test=mgmt_reset"
+      "+test=mgmt_reset",
+      "+test=reset_mid_packet,reset_pending_step"
     ]
   },
   "spec": "doc/plan.rst",

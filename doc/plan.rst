@@ -990,7 +990,12 @@ of the RTL. The tile is tested where it stands, through the top.
        4 and 5 cycles at four ``mgmt_clk`` phases. The configuration must
        come out of each at its reset values
 
-Each run also checks that ``cs_valid``, ``pkt_in_ready`` and
+Sign-off takes at most twelve runs, so ``small_step`` and
+``convergence``, ``overflow`` and ``underflow``, and ``reset_mid_packet``
+and ``reset_pending_step`` run in pairs (``+test=overflow,underflow``).
+Between the two, the bench applies a core reset of 6 cycles and returns
+its own settings to their start, so each run keeps every check it has
+alone. Each run also checks that ``cs_valid``, ``pkt_in_ready`` and
 ``pkt_out_valid`` stay known after reset. The workload prints three
 figures measured at the ports.
 

@@ -3,9 +3,9 @@
 SIM_DIR    := build/sim
 SIM_TOP    := fxc_tb
 SIM_PERIOD := 1
-SIM_TESTS  := workload line_rate config small_step saturation readback \
-              overflow underflow packets core_reset core_reset_slow mgmt_reset \
-              convergence reset_mid_packet reset_pending_step
+SIM_TESTS  := workload line_rate config small_step,convergence saturation readback \
+              overflow,underflow packets core_reset core_reset_slow mgmt_reset \
+              reset_mid_packet,reset_pending_step
 
 # Package first, then the rest of the RTL, the model and the bench
 SIM_RTL    := $(wildcard rtl/fxc_pkg.sv) $(filter-out rtl/fxc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -19,7 +19,8 @@ SIM_FILES  := $(SIM_RTL) $(SIM_BENCH) $(SIM_CELLS)
 VERILATOR  ?= verilator
 SIM_VDIR   := $(SIM_DIR)/verilator
 
-# Runs every test with $(1) +test=NAME and writes the logs to $(2).
+# Runs every entry with $(1) +test=ENTRY and writes the logs to $(2). An
+# entry is one test or a comma-separated group run in one simulation.
 # A run passes on exit status 0 with a BENCH PASS line and no BENCH FAIL.
 define sim_run_tests
 	@mkdir -p $(2); passed=0; failed=0; \
@@ -28,9 +29,9 @@ define sim_run_tests
 	  $(1) +test=$$test +period_ns=$(SIM_PERIOD) > $(2)/$$test.log 2>&1; status=$$?; \
 	  elapsed=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2)/$$test.log && ! grep -q 'BENCH FAIL' $(2)/$$test.log; then \
-	    passed=$$((passed + 1)); printf 'PASS  %-16s %7d ms\n' $$test $$elapsed; \
+	    passed=$$((passed + 1)); printf 'PASS  %-36s %7d ms\n' $$test $$elapsed; \
 	  else \
-	    failed=$$((failed + 1)); printf 'FAIL  %-16s %7d ms  %s\n' $$test $$elapsed $(2)/$$test.log; \
+	    failed=$$((failed + 1)); printf 'FAIL  %-36s %7d ms  %s\n' $$test $$elapsed $(2)/$$test.log; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
