@@ -154,15 +154,19 @@ include scripts/checks.mk
 # the summary lists what failed.
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 
+# RECORD=1 writes the runs' figures to runs/signoff.csv, to be committed
+# after a change that moves them.
+SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record)
+
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@touch $(SIGNOFF_LOGS)/results
 	$(call signoff_step,tile-layout,,$(MAKE) --no-print-directory tile-views tile-picture)
-	$(call signoff_step,tile-signoff,tile-layout,signoff run signoff/fxc_tile.toml -j $(THREADS) --out $(BUILD)/signoff/fxc_tile)
+	$(call signoff_step,tile-signoff,tile-layout,signoff run signoff/fxc_tile.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/fxc_tile)
 	$(call signoff_step,tile-checks,tile-layout,$(MAKE) --no-print-directory check-tile-layout)
 	$(call signoff_step,top-layout,tile-layout,$(MAKE) --no-print-directory top-eco top-picture)
-	$(call signoff_step,top-signoff,top-layout,signoff run signoff/fxc_top.toml -j $(THREADS) --out $(BUILD)/signoff/fxc_top)
+	$(call signoff_step,top-signoff,top-layout,signoff run signoff/fxc_top.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/fxc_top)
 	$(call signoff_step,floorplan-checks,top-layout,$(MAKE) --no-print-directory check-floorplan)
 	$(call signoff_step,hierarchy-checks,top-layout,$(MAKE) --no-print-directory check-hierarchy)
 	@passed=$$(grep -c ' PASS$$' $(SIGNOFF_LOGS)/results); \
