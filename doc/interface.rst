@@ -182,9 +182,27 @@ block's own registers, not from the edge at the ``clk`` pin. The chip's
 clock tree must deliver the edge to the equalizer's, the decoder's and the
 management processor's registers at that arrival, within their own skew.
 Every register on a port path is within 30 ps of the mean (sign-off's port
-skew). The flat clock script prints the mean at each corner. On the
-layout of run fxc_top_12 it is 386 ps for ``clk`` and 99 ps for
-``mgmt_clk`` at SS.
+skew). Sign-off and the flat clock script give the mean at each corner.
+On the layout of run fxc_top_14 it is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 446.6 ps
+     - 335.2 ps
+     - 272.9 ps
+   * - ``mgmt_clk``
+     - 125.6 ps
+     - 92.0 ps
+     - 74.0 ps
+
+A new layout moves these figures, so chip integration must take them
+from the release it builds on.
 
 For example, ``cs_data`` has 1000 − 400 = 600 ps from the mean edge at our
 output registers to the decoder's register, which takes its edge at the

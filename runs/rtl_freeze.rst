@@ -30,3 +30,22 @@ tile's views.
 From here on an RTL change needs a reason from a report, a review or a
 failing test, written in its commit. Coverage (lines and branches, at
 least 90%) runs in CI with the bench and the mutants.
+
+Changes after freeze
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - c9c8416
+     - A READ_COEF response leaves as its header and two bytes, so only a
+       header has bit 15 set.
+     - Bench run ``reset_mid_packet`` failed on the frozen RTL: a core reset
+       that cut a response after its header left the processor unable to
+       frame the stream (design review R12).
+
+Neither outline moved, since the change sits in the top's parser and adds
+one state.

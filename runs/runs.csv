@@ -18,3 +18,6 @@ fxc_tile_07,2026-12-20,fxc_tile,ec95659,sign-off,41.1,0,8.6,0,0,3041.6,TILE_GROW
 fxc_top_10,2026-12-20,fxc_top,17b027c,sign-off,88.2,0,8.4,0,0,3621.2,tree skew bound 20 ps; figures from sign-off; IR 1.51% of 2%; drc 0 non-stock markers; SIGNOFF FAIL on sdc (scan budgets of 0 ns) equiv and rtl (16 tile scan inputs) and record
 fxc_top_11,2026-12-20,fxc_top,17b027c,sign-off,108.6,0,8.0,0,0,3681.7,scan chain ends 200 ps outside; timing and routing checks only; sdc passes; 2 pins over the slew limit at SS behind an ECO hold buffer
 fxc_top_12,2026-12-20,fxc_top,d2fca5a,sign-off,108.6,0,8.0,0,0,3681.7,whole run on the final layout with --record; 26 passed; open: equiv and rtl (16 tile scan inputs) and electrical (2 slew pins); record failed only on its own stale pending row; IR and DRC pass
+fxc_top_13,2026-12-20,fxc_top,25c1aea,sign-off,,,,0,,,new chain order with the parser change of c9c8416; sign-off without bench and drc; structure (16 nets named after scan_out ports) and electrical (mgmt_rst_n unbuffered) failed; both fixed in bb88eee
+fxc_tile_08,2026-12-20,fxc_tile,24650a3,sign-off,41.1,0,8.6,0,0,3041.6,make signoff RECORD=1 from a clean checkout; same layout figures as fxc_tile_07; SIGNOFF PASS (25 passed)
+fxc_top_14,2026-12-20,fxc_top,24650a3,sign-off,78.3,0,4.5,0,0,3745.9,make signoff RECORD=1 from a clean checkout (89 min); SIGNOFF PASS (28 passed); IR 1.51% of 2%; our flat clock skew at SS 107.6 ps against 100 missed; other own checks pass

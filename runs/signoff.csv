@@ -1,5 +1,8 @@
 name,figure,value
 fxc_tile,bench_latency_cycles,9
+fxc_tile,bench_residual_db_drop,34.6
+fxc_tile,bench_residual_db_first,24.9
+fxc_tile,bench_residual_db_last,-9.7
 fxc_tile,bench_symbols_per_kcycle,1000
 fxc_tile,bench_update_latency_cycles,16
 fxc_tile,cell_area_um2,3041.62
@@ -15,18 +18,21 @@ fxc_tile,synth_cells,19249
 fxc_tile,timed_endpoints,9140
 fxc_tile,wire_length_um,111187
 fxc_top,bench_latency_cycles,9
+fxc_top,bench_residual_db_drop,34.6
+fxc_top,bench_residual_db_first,24.9
+fxc_top,bench_residual_db_last,-9.7
 fxc_top,bench_symbols_per_kcycle,1000
 fxc_top,bench_update_latency_cycles,16
-fxc_top,cell_area_um2,3681.73
+fxc_top,cell_area_um2,3745.92
 fxc_top,core_area_um2,114622
 fxc_top,die_area_um2,114854
 fxc_top,excepted_endpoints,276
 fxc_top,exceptions,15
-fxc_top,hold_slack_ns,0.008009
+fxc_top,hold_slack_ns,0.004521
 fxc_top,max_delays_ns,15
 fxc_top,period_ns,1
-fxc_top,power_mw,156.953
-fxc_top,setup_slack_ns,0.108604
-fxc_top,synth_cells,10431
-fxc_top,timed_endpoints,22060
-fxc_top,wire_length_um,360740
+fxc_top,power_mw,157.139
+fxc_top,setup_slack_ns,0.078336
+fxc_top,synth_cells,10182
+fxc_top,timed_endpoints,22064
+fxc_top,wire_length_um,337696
