@@ -83,7 +83,15 @@ own from 433.0 to 514.1 ps. The tree builder reported 12.1 ps of skew on
 its own model, to the tiles' declared latency. In the routed tree the
 three column-1 tiles sit about 50 ps behind the others. Their clock pins
 hang on six levels of mostly BUFx12, where the tiles of column 0 have
-seven levels of BUFx12f. The cause is not yet found. The new chain order
-moved the top's flops, and with them the tree's clusters, but that alone
-is not shown to explain it. Insertion (540.5 of 600 ps) still passes. The row is listed in
+seven levels of BUFx12f. Insertion (540.5 of 600 ps) still passes.
+
+The spread comes from the tree builder, not from routing. Timed right
+after the tree, with estimated wires at SS, the twelve tile clock pins
+arrive from 274.8 to 375.6 ps, where the same measurement on the layout of
+``fxc_top_12`` gave 207.2 to 225.5 ps. The tree builder's settings and the
+tile's views were the same in both runs. What changed under it is the
+placement of the top's flops, which the new chain order moved, and one
+more register in the parser. The builder reported 12.1 ps of skew on its
+own model, so its model of the tile pins and the timer disagree, and we
+have not found where. The row is listed in
 ``signoff/pending``, and the run was not repeated.
