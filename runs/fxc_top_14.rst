@@ -92,6 +92,14 @@ arrive from 274.8 to 375.6 ps, where the same measurement on the layout of
 tile's views were the same in both runs. What changed under it is the
 placement of the top's flops, which the new chain order moved, and one
 more register in the parser. The builder reported 12.1 ps of skew on its
-own model, so its model of the tile pins and the timer disagree, and we
-have not found where. The row is listed in
+own model, so its model of the tile pins and the timer disagree.
+
+One difference shows in the layout. Each tile's clock pin has a leaf
+buffer of its own. In ``fxc_top_12`` every such buffer stood 3 µm from its
+pin. In ``fxc_top_14`` they stand 13 to 123 µm away (123 µm for
+``u_tile_r1_c1``, in the channel under column 0), and the legalizer after
+the tree moved nothing, so the tree builder placed them there. The long
+wire from leaf buffer to pin accounts for the late column-1 tiles. Why the
+builder placed them so, we have not found. A fix should put each leaf
+buffer next to its tile's pin and be judged with the flat clock script. The row is listed in
 ``signoff/pending``, and the run was not repeated.
