@@ -28,10 +28,31 @@ foreach port [get_ports *] {
 }
 set_dont_touch $port_buffers
 
+# Clock buffers
+# With the port buffers held, the repair moved the tiles' leaf clock
+# buffers up to 123 um from their pins, so the tree is fixed in place too.
+set clock_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend clock_buffers $inst
+      $inst setPlacementStatus FIRM
+      break
+    }
+  }
+}
+
 # Setup, then hold, at both corners
 repair_timing_helper -setup
 repair_timing_helper -hold
 unset_dont_touch $port_buffers
+foreach inst $clock_buffers {
+  $inst setPlacementStatus PLACED
+}
 
 # Legal places for the new buffers
 detailed_placement
