@@ -183,7 +183,7 @@ clock tree must deliver the edge to the equalizer's, the decoder's and the
 management processor's registers at that arrival, within their own skew.
 Every register on a port path is within 30 ps of the mean (sign-off's port
 skew). Sign-off and the flat clock script give the mean at each corner.
-On the layout of run fxc_top_14 it is:
+On the layout of run fxc_top_16 it is:
 
 .. list-table::
    :header-rows: 1
@@ -193,13 +193,13 @@ On the layout of run fxc_top_14 it is:
      - TT
      - FF
    * - ``clk``
-     - 446.6 ps
-     - 335.2 ps
-     - 272.9 ps
+     - 442.3 ps
+     - 331.0 ps
+     - 269.6 ps
    * - ``mgmt_clk``
-     - 125.6 ps
-     - 92.0 ps
-     - 74.0 ps
+     - 107.7 ps
+     - 79.8 ps
+     - 64.4 ps
 
 A new layout moves these figures, so chip integration must take them
 from the release it builds on.

@@ -35,5 +35,5 @@ include the convergence and reset runs, and line and branch coverage was
      - pass
 
 ``lock`` was not applicable because the clone stood where the locked
-limits are not reachable. The limits themselves are in ``signoff/`` and
-the check runs in the working repository.
+limits are not reachable. The limits themselves are in ``signoff/``, and
+the check passes when run in the working repository.

@@ -103,3 +103,6 @@ wire from leaf buffer to pin accounts for the late column-1 tiles. Why the
 builder placed them so, we have not found. A fix should put each leaf
 buffer next to its tile's pin and be judged with the flat clock script. The row is listed in
 ``signoff/pending``, and the run was not repeated.
+
+The cause was found afterwards, in ``fxc_top_15``: the repair after the
+tree moved the leaf buffers once the port buffers were held for it.

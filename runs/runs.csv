@@ -21,3 +21,6 @@ fxc_top_12,2026-12-20,fxc_top,d2fca5a,sign-off,108.6,0,8.0,0,0,3681.7,whole run 
 fxc_top_13,2026-12-20,fxc_top,25c1aea,sign-off,,,,0,,,new chain order with the parser change of c9c8416; sign-off without bench and drc; structure (16 nets named after scan_out ports) and electrical (mgmt_rst_n unbuffered) failed; both fixed in bb88eee
 fxc_tile_08,2026-12-20,fxc_tile,24650a3,sign-off,41.1,0,8.6,0,0,3041.6,make signoff RECORD=1 from a clean checkout; same layout figures as fxc_tile_07; SIGNOFF PASS (25 passed)
 fxc_top_14,2026-12-20,fxc_top,24650a3,sign-off,78.3,0,4.5,0,0,3745.9,make signoff RECORD=1 from a clean checkout (89 min); SIGNOFF PASS (28 passed); IR 1.51% of 2%; our flat clock skew at SS 107.6 ps against 100 missed; other own checks pass
+fxc_top_15,2026-12-20,fxc_top,274cc7b,ECO,,,,0,,,clock tree fixed in place through the repair after it; re-run from the tree on the build of fxc_top_14; flat block skew 61.4 ps at SS (was 107.6); no sign-off run
+fxc_tile_09,2026-12-20,fxc_tile,334ef59,sign-off,41.1,0,8.6,0,0,3041.6,make signoff RECORD=1 from a clean checkout; same figures as fxc_tile_08; SIGNOFF PASS (25 passed)
+fxc_top_16,2026-12-20,fxc_top,334ef59,sign-off,67.5,0,8.1,0,0,3838.9,make signoff RECORD=1 from a clean checkout (90 min); SIGNOFF PASS (28 passed); all own checks pass; flat block skew 55.7 ps at SS; IR 1.51% of 2%

@@ -23,16 +23,16 @@ fxc_top,bench_residual_db_first,24.9
 fxc_top,bench_residual_db_last,-9.7
 fxc_top,bench_symbols_per_kcycle,1000
 fxc_top,bench_update_latency_cycles,16
-fxc_top,cell_area_um2,3745.92
+fxc_top,cell_area_um2,3838.9
 fxc_top,core_area_um2,114622
 fxc_top,die_area_um2,114854
 fxc_top,excepted_endpoints,276
 fxc_top,exceptions,15
-fxc_top,hold_slack_ns,0.004521
+fxc_top,hold_slack_ns,0.008143
 fxc_top,max_delays_ns,15
 fxc_top,period_ns,1
-fxc_top,power_mw,157.139
-fxc_top,setup_slack_ns,0.078336
+fxc_top,power_mw,157.246
+fxc_top,setup_slack_ns,0.067497
 fxc_top,synth_cells,10182
 fxc_top,timed_endpoints,22064
-fxc_top,wire_length_um,337696
+fxc_top,wire_length_um,355614

@@ -11,13 +11,12 @@ error units, the packet port and parser, reset and scan.
 
 ![fxc_top routed: twelve tiles, the west column, south strip and east units, and the keep-out in the north-east](doc/images/fxc_top_final.png)
 
-Both levels pass their whole sign-off run, rebuilt from a clean checkout
-by one `make signoff` (runs `fxc_tile_08` and `fxc_top_14`, commit
-24650a3): SIGNOFF PASS for `fxc_tile` (25 checks) and for `fxc_top`
-(28 checks). The same run failed one of our own checks across the
-hierarchy. Measured flat at SS, the block's clock skew is 107.6 ps against
-the 100 ps limit. It stands in `signoff/pending` and under Open items
-below.
+The design is signed off at both levels. One `make signoff` from a clean
+checkout of commit 334ef59 rebuilt both levels to GDS and passed every
+step (runs `fxc_tile_09` and `fxc_top_16`): SIGNOFF PASS for `fxc_tile`
+(25 checks) and for `fxc_top` (28 checks), and every one of our own
+checks across the hierarchy. `signoff/pending` is empty. Our own targets
+that are missed and the weaker spots are under Open items below.
 
 RTL freeze is declared at commit 05e2b4a (24 taps). The tile outline that
 follows is 103.68 x 51.84 um and the block outline 428.81 x 267.84 um
@@ -36,33 +35,33 @@ says otherwise.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, cancelled samples per pair per 1,000 cycles | at least 1,000 | 1,000 | `fxc_top_14` (bench `workload`) | 24650a3 |
-| Sample to cancelled sample | at most 13 cycles | 9 | `fxc_top_14` (bench `workload`) | 24650a3 |
-| Final decision to farthest coefficient update | at most 17 cycles | 16 | `fxc_top_14` (bench `workload`) | 24650a3 |
+| Throughput, cancelled samples per pair per 1,000 cycles | at least 1,000 | 1,000 | `fxc_top_16` (bench `workload`) | 334ef59 |
+| Sample to cancelled sample | at most 13 cycles | 9 | `fxc_top_16` (bench `workload`) | 334ef59 |
+| Final decision to farthest coefficient update | at most 17 cycles | 16 | `fxc_top_16` (bench `workload`) | 334ef59 |
 | Tile cells (24 taps) | plan 25,000, ceiling 50,000 | 19,249 | `fxc_tile_04` | 05e2b4a |
-| Top's own cells | plan 15,000, ceiling 30,000 | 10,182 | `fxc_top_14` | 24650a3 |
-| Tile setup slack, SS | at least 0 | +41.1 ps | `fxc_tile_08` | 24650a3 |
-| Tile hold slack, FF | at least 0 | +8.6 ps | `fxc_tile_08` | 24650a3 |
-| Tile clock insertion, SS | at most 350 ps | 152.4 ps | `fxc_tile_08` | 24650a3 |
-| Tile clock skew, SS | at most 80 ps (our target 50) | 9.8 ps | `fxc_tile_08` | 24650a3 |
-| Tile declared against extracted latency | within 15 ps | within 0.1 ps at SS, TT, FF | `fxc_tile_08` | 24650a3 |
-| Tile routed utilization | 60% | 58.2% | `fxc_tile_08` | 24650a3 |
-| Tile static IR drop | at most 1% | 0.25% | `fxc_tile_08` | 24650a3 |
-| Top setup slack, SS / FF | at least 0 | +78.3 / +288.6 ps | `fxc_top_14` | 24650a3 |
-| Top hold slack, SS / FF | at least 0 | +21.5 / +4.5 ps | `fxc_top_14` | 24650a3 |
-| Top router violations, DRC markers beyond a stock block's | none | 0, 0 | `fxc_top_14` | 24650a3 |
-| Static IR drop, top's grid, from bumps every 50 um | at most 2% | 1.51% | `fxc_top_14` | 24650a3 |
-| Block clock insertion, measured flat, SS | at most 600 ps | 540.5 ps | `fxc_top_14` | 24650a3 |
-| Block clock skew, measured flat, SS / TT / FF | at most 100 ps | 107.6 ps, missed / 82.1 / 71.2 ps | `fxc_top_14` | 24650a3 |
-| Top's own register skew, SS, measured flat (our target) | 35 ps | 81.1 ps, missed | `fxc_top_14` | 24650a3 |
-| Tile view against flat timing, every boundary path | within 25 ps | setup 22.7 ps, hold 16.9 ps at SS (inputs timed alone) | `fxc_top_14` | 24650a3 |
-| Residual crosstalk at s = 8, first to last of ten windows | fall of at least 20 dB | 34.6 dB | `fxc_top_14` (bench `convergence`) | 24650a3 |
+| Top's own cells | plan 15,000, ceiling 30,000 | 10,182 | `fxc_top_16` | 334ef59 |
+| Tile setup slack, SS | at least 0 | +41.1 ps | `fxc_tile_09` | 334ef59 |
+| Tile hold slack, FF | at least 0 | +8.6 ps | `fxc_tile_09` | 334ef59 |
+| Tile clock insertion, SS | at most 350 ps | 152.4 ps | `fxc_tile_09` | 334ef59 |
+| Tile clock skew, SS | at most 80 ps (our target 50) | 9.8 ps | `fxc_tile_09` | 334ef59 |
+| Tile declared against extracted latency | within 15 ps | within 0.1 ps at SS, TT, FF | `fxc_tile_09` | 334ef59 |
+| Tile routed utilization | 60% | 58.2% | `fxc_tile_09` | 334ef59 |
+| Tile static IR drop | at most 1% | 0.25% | `fxc_tile_09` | 334ef59 |
+| Top setup slack, SS / FF | at least 0 | +67.5 / +275.9 ps | `fxc_top_16` | 334ef59 |
+| Top hold slack, SS / FF | at least 0 | +33.8 / +8.1 ps | `fxc_top_16` | 334ef59 |
+| Top router violations, DRC markers beyond a stock block's | none | 0, 0 | `fxc_top_16` | 334ef59 |
+| Static IR drop, top's grid, from bumps every 50 um | at most 2% | 1.51% | `fxc_top_16` | 334ef59 |
+| Block clock insertion, measured flat, SS | at most 600 ps | 500.6 ps | `fxc_top_16` | 334ef59 |
+| Block clock skew, measured flat, SS / TT / FF | at most 100 ps | 55.7 / 50.7 / 51.4 ps | `fxc_top_16` | 334ef59 |
+| Top's own register skew, SS, measured flat (our target) | 35 ps | 50.9 ps, missed | `fxc_top_16` | 334ef59 |
+| Tile view against flat timing, every boundary path | within 25 ps | setup 22.1 ps, hold 16.3 ps at SS (inputs timed alone) | `fxc_top_16` | 334ef59 |
+| Residual crosstalk at s = 8, first to last of ten windows | fall of at least 20 dB | 34.6 dB | `fxc_top_16` (bench `convergence`) | 334ef59 |
 | Block outline | about 1.6:1 | 428.81 x 267.84 um (1.60:1) | `fxc_top_11` | 17b027c |
 | Channels between tiles | at most 10 um | 8.2 and 8.6 um | `fxc_top_11` | 17b027c |
 | Keep-out | about two tile outlines, no cells or M1 to M7 | 60 um wide, two tile outlines, checked | `fxc_top_06` | d2b9e45 |
 | SLVT share of cells | at most 32% | tile 14.1%, top 6.8% (placed) | `fxc_tile_07`, `fxc_top_06` | |
-| Scan chains | 4 per tile, 17 at the top | all shift through the final netlists | `fxc_top_14` | 24650a3 |
-| Control outputs known after reset, four-state | no X | none X on RTL and netlist | `fxc_top_14` | 24650a3 |
+| Scan chains | 4 per tile, 17 at the top | all shift through the final netlists | `fxc_top_16` | 334ef59 |
+| Control outputs known after reset, four-state | no X | none X on RTL and netlist | `fxc_top_16` | 334ef59 |
 
 ## Running it
 
@@ -113,13 +112,10 @@ when the content of its inputs changes.
 
 ## Open items
 
-- Block clock skew measured flat at SS is 107.6 ps against 100 ps (R7),
-  on the layout of `fxc_top_14`. The column-1 tiles' clock pins arrive
-  about 50 ps after the others, which the tree builder did not see on its
-  own model (12.1 ps). The previous layout (`fxc_top_12`) had 62 ps. The
-  cause is not yet found. TT and FF pass.
-- The top's own registers spread 81 ps at SS against our 35 ps target.
-  The port registers stay within sign-off's limit.
+- The top's own registers spread 50.9 ps at SS, measured flat, against our
+  35 ps target, mostly in the alignment FIFO, whose entries each sit
+  behind one clock gate. The block skew limit (100 ps) and sign-off's
+  port skew are met.
 - Mutant survivor at the top: `port_open` stuck at 1 in the request FIFO's
   write enable. The extra write it allows happens as the port closes, and
   the reset handshake wipes it before the core side leaves reset, so no
@@ -131,3 +127,5 @@ when the content of its inputs changes.
   The views cannot show it, so the comparison with the views times every
   input alone, and a third run checks that switching together misses no
   path.
+- The processor must not set a step exponent below 3, since the loop then
+  diverges (plan, The adaptation loop). The parser accepts it.
