@@ -65,17 +65,17 @@ $(TILE_STAMPS)/floorplan.sum: FORCE
 		$(call tile_other_settings,$(TILE_PLACE_VARS) $(TILE_CTS_VARS) $(TILE_ROUTE_VARS) $(TILE_VIEW_VARS)))
 
 $(TILE_STAMPS)/place.sum: FORCE
-	$(call content_stamp,$(TILE_SCRIPTS)/scan_stitch.tcl,$(call tile_settings,$(TILE_PLACE_VARS)))
+	$(call content_stamp,$(addprefix $(TILE_SCRIPTS)/,scan_stitch.tcl flow_procs.tcl),$(call tile_settings,$(TILE_PLACE_VARS)))
 
 $(TILE_STAMPS)/cts.sum: FORCE
-	$(call content_stamp,$(addprefix $(TILE_SCRIPTS)/,tile_rc.tcl tile_cts.tcl) $(TILE_SDC),\
+	$(call content_stamp,$(addprefix $(TILE_SCRIPTS)/,tile_rc.tcl tile_cts.tcl flow_procs.tcl) $(TILE_SDC),\
 		$(call tile_settings,$(TILE_CTS_VARS)) $(PNR_TILE_CTS_BOUNDS))
 
 $(TILE_STAMPS)/route.sum: FORCE
 	$(call content_stamp,$(TILE_SCRIPTS)/tile_grt.tcl,$(call tile_settings,$(TILE_ROUTE_VARS)))
 
 $(TILE_STAMPS)/eco.sum: FORCE
-	$(call content_stamp,$(TILE_SCRIPTS)/tile_eco.tcl,)
+	$(call content_stamp,$(addprefix $(TILE_SCRIPTS)/,tile_eco.tcl flow_procs.tcl),)
 
 $(TILE_STAMPS)/views.sum: FORCE
 	$(call content_stamp,$(TILE_SCRIPTS)/tile_views.tcl,$(TILE_VIEW_CORNERS) $(call tile_settings,$(TILE_VIEW_VARS)))

@@ -75,11 +75,11 @@ $(TOP_STAMPS)/floorplan.sum: FORCE
 		$(TOP_OTHER_VARS)))
 
 $(TOP_STAMPS)/place.sum: FORCE
-	$(call content_stamp,$(addprefix $(TOP_SCRIPTS)/,top_scan_stitch.tcl top_place_repair.tcl),\
+	$(call content_stamp,$(addprefix $(TOP_SCRIPTS)/,top_scan_stitch.tcl top_place_repair.tcl flow_procs.tcl),\
 		$(call top_settings,$(TOP_PLACE_VARS)))
 
 $(TOP_STAMPS)/cts.sum: FORCE
-	$(call content_stamp,$(addprefix $(TOP_SCRIPTS)/,top_rc.tcl top_cts.tcl) $(TOP_SDC),\
+	$(call content_stamp,$(addprefix $(TOP_SCRIPTS)/,top_rc.tcl top_cts.tcl flow_procs.tcl) $(TOP_SDC),\
 		$(call top_settings,$(TOP_CTS_VARS)) $(PNR_TOP_CTS_BOUNDS))
 
 $(TOP_STAMPS)/route.sum: FORCE
@@ -91,7 +91,7 @@ $(TOP_STAMPS)/finish.sum: FORCE
 # The routed database is part of the ECO's input, since the stock flow may
 # route again on its own after an earlier stage was run by hand.
 $(TOP_STAMPS)/eco.sum: FORCE
-	$(call content_stamp,$(TOP_SCRIPTS)/top_eco.tcl $(TOP_RESULTS)/6_final.odb,)
+	$(call content_stamp,$(addprefix $(TOP_SCRIPTS)/,top_eco.tcl flow_procs.tcl) $(TOP_RESULTS)/6_final.odb,)
 
 $(TOP_STAMPS)/gds.sum: FORCE
 	$(call content_stamp,$(TOP_TILE_GDS),)

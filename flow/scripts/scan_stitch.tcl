@@ -3,97 +3,12 @@
 set block [ord::get_db_block]
 set units [$block getDefUnits]
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc pin_centre {bterm} {
-  set box [$bterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Input pin through which a clock or a constant reaches a cell's output:
-# the clock pin of a gate or flop, or the one signal input of a buffer or
-# inverter. Empty for anything else.
-proc pass_through {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$mterm getSigType] eq "CLOCK"} {
-      return $iterm
-    }
-    lappend inputs $iterm
-  }
-  if {[llength $inputs] == 1} {
-    return [lindex $inputs 0]
-  }
-  return ""
-}
-
-# Port that a clock net comes from
-proc clock_root {net} {
-  while {$net ne "NULL"} {
-    set ports [$net getBTerms]
-    if {[llength $ports] > 0} {
-      return [[lindex $ports 0] getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set input [pass_through [$driver getInst]]
-    if {$input eq ""} {
-      break
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
-proc is_scan_flop {inst} {
-  set master [$inst getMaster]
-  return [expr {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"}]
-}
-
-# First placement
-# The chains are cut by location, so the cells need places first. Where most
-# of them have none yet, a quick placement for wire length alone gives them.
-set unplaced 0
-set movable 0
-foreach inst [$block getInsts] {
-  if {[$inst isFixed]} {
-    continue
-  }
-  incr movable
-  if {![$inst isPlaced]} {
-    incr unplaced
-  }
-}
-if {$unplaced > $movable / 2} {
-  global_placement -density [place_density_with_lb_addon]
-}
+source [file join [file dirname [info script]] flow_procs.tcl]
+scan_place_first
 
 # Scan flops by clock
 set groups $::env(SCAN_GROUPS)
-set avoid_last [expr {[info exists ::env(SCAN_AVOID_LAST)] ? $::env(SCAN_AVOID_LAST) : {}}]
-set by_clock [dict create]
-foreach clock [dict keys $groups] {
-  dict set by_clock $clock {}
-}
-foreach inst [$block getInsts] {
-  if {![is_scan_flop $inst]} {
-    continue
-  }
-  set clock [clock_root [[$inst findITerm CLK] getNet]]
-  if {![dict exists $by_clock $clock]} {
-    utl::error FLW 920 "Scan flop [$inst getName] is clocked from '$clock', which has no chain."
-  }
-  dict lappend by_clock $clock $inst
-}
+set by_clock [scan_flops_by_clock $groups]
 
 # Chain order
 # A group's flops are cut into strips of equal count across x, one strip a
@@ -115,13 +30,13 @@ dict for {clock numbers} $groups {
     if {$head eq "NULL"} {
       utl::error FLW 922 "No port $::env(SCAN_IN)\[$number\]."
     }
-    lappend heads [list $number {*}[pin_centre $head]]
+    lappend heads [list $number {*}[box_centre [$head getBBox]]]
   }
   set heads [lsort -integer -index 1 $heads]
 
   set placed {}
   foreach inst $flops {
-    lappend placed [list $inst {*}[centre $inst]]
+    lappend placed [list $inst {*}[box_centre [$inst getBBox]]]
   }
   set placed [lsort -integer -index 1 $placed]
 
@@ -154,25 +69,7 @@ dict for {clock numbers} $groups {
     }
     set order [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $item 0}]
 
-    # The last flop must not drive a port, nor match SCAN_AVOID_LAST (the
-    # first stage of a synchronizer), so an earlier one takes its place.
-    for {set j [expr {[llength $order] - 1}]} {$j >= 0} {incr j -1} {
-      set inst [lindex $order $j]
-      set qn [[$inst findITerm QN] getNet]
-      set bad [expr {$qn ne "NULL" && [llength [$qn getBTerms]] > 0}]
-      foreach pattern $avoid_last {
-        if {[string match $pattern [$inst getName]]} {
-          set bad 1
-        }
-      }
-      if {!$bad} {
-        break
-      }
-    }
-    if {$j < 0} {
-      utl::error FLW 923 "Chain $number has no flop that may end it."
-    }
-    set order [concat [lreplace $order $j $j] [list [lindex $order $j]]]
+    set order [scan_order_end $number $order]
     dict set chains $number [list $clock $order]
   }
 }
@@ -181,26 +78,6 @@ dict for {clock numbers} $groups {
 # SI of the first flop joins the scan-in port, and the chain ends at the
 # scan-out port, whose constant is cut off where it enters the buffers in
 # front of the port.
-proc flop_output {inst} {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan]
-    $iterm connect $net
-  }
-  return $net
-}
-
-proc is_tie {inst} {
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
-      return 0
-    }
-  }
-  return 1
-}
-
 set ties {}
 dict for {number chain} $chains {
   lassign $chain clock order
@@ -252,15 +129,7 @@ dict for {number chain} $chains {
   }
 }
 
-# Ties left without loads
-foreach tie [lsort -unique $ties] {
-  set output [$tie getFirstOutput]
-  set net [$output getNet]
-  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    odb::dbInst_destroy $tie
-    odb::dbNet_destroy $net
-  }
-}
+remove_unloaded_ties $ties
 
 # Check
 # Each chain is traced back from its end, through buffers, flop to flop
@@ -271,48 +140,16 @@ puts [format "  %-6s %-10s %6s %10s" chain clock flops wire_um]
 dict for {number chain} $chains {
   lassign $chain clock order net
   set head [[$block findBTerm $::env(SCAN_IN)\[$number\]] getNet]
-  set traced {}
-  while {$net ne $head} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      utl::error FLW 927 "Chain $number breaks at net [$net getName]."
-    }
-    set inst [$driver getInst]
-    if {[is_scan_flop $inst]} {
-      if {[dict exists $seen [$inst getName]]} {
-        utl::error FLW 928 "Flop [$inst getName] is on two chains."
-      }
-      dict set seen [$inst getName] $number
-      lappend traced $inst
-      set net [[$inst findITerm SI] getNet]
-    } else {
-      set input [pass_through $inst]
-      if {$input eq ""} {
-        utl::error FLW 929 "Chain $number passes through [$inst getName]."
-      }
-      set net [$input getNet]
-    }
-  }
-  if {[llength $traced] != [llength $order]} {
-    utl::error FLW 930 "Chain $number traces [llength $traced] flops of [llength $order]."
-  }
+  scan_trace $number $net $head $order seen
 
   set wire 0
-  set last [pin_centre [$block findBTerm $::env(SCAN_IN)\[$number\]]]
+  set last [box_centre [[$block findBTerm $::env(SCAN_IN)\[$number\]] getBBox]]
   foreach inst $order {
-    set here [centre $inst]
-    set wire [expr {$wire + abs([lindex $here 0] - [lindex $last 0]) + abs([lindex $here 1] - [lindex $last 1])}]
+    set here [box_centre [$inst getBBox]]
+    set wire [expr {$wire + [distance $last $here]}]
     set last $here
   }
   puts [format "  %-6s %-10s %6d %10.1f" $number $clock [llength $order] [expr {$wire / double($units)}]]
 }
 
-set flop_total 0
-foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} {
-    incr flop_total
-  }
-}
-if {[dict size $seen] != $flop_total} {
-  utl::error FLW 931 "[dict size $seen] of $flop_total scan flops are on chains."
-}
+scan_check_all $seen

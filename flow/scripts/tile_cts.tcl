@@ -1,27 +1,8 @@
 # Timing repair once the clock tree stands
 
-# Port budgets against the built tree
-# The SDC places its port delays at the mean clock arrival of the registers,
-# which only exists now. The stock step has lost SDC_FILE by this point.
-set ::clock_tree_built 1
-source $::env(TILE_FLOW_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+source [file join [file dirname [info script]] flow_procs.tcl]
+cts_read_sdc $::env(TILE_FLOW_SDC)
+cts_report
 
-report_clock_skew -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# Setup, then hold, at both corners
-repair_timing_helper -setup
-repair_timing_helper -hold
-
-# Legal places for the new buffers
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-report_clock_skew -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+cts_repair
+cts_legalize

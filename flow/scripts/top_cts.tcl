@@ -1,17 +1,9 @@
 # Timing repair once the top's clock tree stands
 
-# Port budgets against the built tree
-# The SDC places its port delays at the registers' mean clock arrival,
-# which exists only now. The stock step has lost SDC_FILE by this point.
-set ::clock_tree_built 1
-source $::env(TOP_FLOW_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-report_clock_skew -digits 1
+source [file join [file dirname [info script]] flow_procs.tcl]
+cts_read_sdc $::env(TOP_FLOW_SDC)
+cts_report
 report_clock_latency -digits 1 -include_internal_latency
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 # Port buffers
 # Sign-off wants a buffer at every port that switches. Setup repair removed
@@ -46,20 +38,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Setup, then hold, at both corners
-repair_timing_helper -setup
-repair_timing_helper -hold
+cts_repair
 unset_dont_touch $port_buffers
 foreach inst $clock_buffers {
   $inst setPlacementStatus PLACED
 }
 
-# Legal places for the new buffers
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-report_clock_skew -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+cts_legalize

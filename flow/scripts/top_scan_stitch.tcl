@@ -3,115 +3,12 @@
 set block [ord::get_db_block]
 set units [$block getDefUnits]
 
-proc box_centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {from to} {
-  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
-}
-
-# Input pin through which a clock or a constant reaches a cell's output:
-# the clock pin of a gate or flop, or the one signal input of a buffer or
-# inverter. Empty for anything else.
-proc pass_through {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$mterm getSigType] eq "CLOCK"} {
-      return $iterm
-    }
-    lappend inputs $iterm
-  }
-  if {[llength $inputs] == 1} {
-    return [lindex $inputs 0]
-  }
-  return ""
-}
-
-# Port that a clock net comes from
-proc clock_root {net} {
-  while {$net ne "NULL"} {
-    set ports [$net getBTerms]
-    if {[llength $ports] > 0} {
-      return [[lindex $ports 0] getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set input [pass_through [$driver getInst]]
-    if {$input eq ""} {
-      break
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
-proc is_scan_flop {inst} {
-  set master [$inst getMaster]
-  return [expr {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"}]
-}
-
-proc is_tie {inst} {
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
-      return 0
-    }
-  }
-  return 1
-}
-
-proc flop_output {inst} {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan]
-    $iterm connect $net
-  }
-  return $net
-}
-
-# First placement
-# The chains are cut by location, so the cells need places first. Where most
-# of them have none yet, a quick placement for wire length alone gives them.
-set unplaced 0
-set movable 0
-foreach inst [$block getInsts] {
-  if {[$inst isFixed]} {
-    continue
-  }
-  incr movable
-  if {![$inst isPlaced]} {
-    incr unplaced
-  }
-}
-if {$unplaced > $movable / 2} {
-  global_placement -density [place_density_with_lb_addon]
-}
+source [file join [file dirname [info script]] flow_procs.tcl]
+scan_place_first
 
 # Scan flops by clock
 set groups $::env(SCAN_GROUPS)
-set avoid_last [expr {[info exists ::env(SCAN_AVOID_LAST)] ? $::env(SCAN_AVOID_LAST) : {}}]
-set by_clock [dict create]
-foreach clock [dict keys $groups] {
-  dict set by_clock $clock {}
-}
-foreach inst [$block getInsts] {
-  if {![is_scan_flop $inst]} {
-    continue
-  }
-  set clock [clock_root [[$inst findITerm CLK] getNet]]
-  if {![dict exists $by_clock $clock]} {
-    utl::error FLW 940 "Scan flop [$inst getName] is clocked from '$clock', which has no chain."
-  }
-  dict lappend by_clock $clock $inst
-}
+set by_clock [scan_flops_by_clock $groups]
 
 # Chain ends
 # Each segment goes in front of its scan-out port. Traced back through
@@ -301,28 +198,7 @@ dict for {clock numbers} $groups {
   for {set i 0} {$i < $chain_count} {incr i} {
     set number [lindex $owners $i]
     set order [lindex [dict get $walks $number $i] 1]
-
-    # The last flop drives the scan-out port, so it must not drive a port
-    # already, nor match SCAN_AVOID_LAST (the first stage of a
-    # synchronizer). The nearest earlier one that may end the chain moves
-    # to the end instead.
-    for {set j [expr {[llength $order] - 1}]} {$j >= 0} {incr j -1} {
-      set inst [lindex $order $j]
-      set qn [[$inst findITerm QN] getNet]
-      set bad [expr {$qn ne "NULL" && [llength [$qn getBTerms]] > 0}]
-      foreach pattern $avoid_last {
-        if {[string match $pattern [$inst getName]]} {
-          set bad 1
-        }
-      }
-      if {!$bad} {
-        break
-      }
-    }
-    if {$j < 0} {
-      utl::error FLW 946 "Chain $number has no flop that may end it."
-    }
-    set order [concat [lreplace $order $j $j] [list [lindex $order $j]]]
+    set order [scan_order_end $number $order]
     dict set chains $number [list $clock $order]
   }
 }
@@ -363,15 +239,7 @@ dict for {number chain} $chains {
   }
 }
 
-# Ties left without loads
-foreach tie [lsort -unique $ties] {
-  set output [$tie getFirstOutput]
-  set net [$output getNet]
-  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    odb::dbInst_destroy $tie
-    odb::dbNet_destroy $net
-  }
-}
+remove_unloaded_ties $ties
 
 # Check
 # Each chain is traced back from its port, through buffers, flop to flop
@@ -384,31 +252,7 @@ foreach number [lsort -integer [dict keys $chains]] {
   lassign [dict get $chains $number] clock order
   set head [dict get $ends $number head]
   set net [[dict get $ends $number port] getNet]
-  set traced {}
-  while {$net ne $head} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      utl::error FLW 947 "Chain $number breaks at net [$net getName]."
-    }
-    set inst [$driver getInst]
-    if {[is_scan_flop $inst]} {
-      if {[dict exists $seen [$inst getName]]} {
-        utl::error FLW 948 "Flop [$inst getName] is on two chains."
-      }
-      dict set seen [$inst getName] $number
-      lappend traced $inst
-      set net [[$inst findITerm SI] getNet]
-    } else {
-      set input [pass_through $inst]
-      if {$input eq ""} {
-        utl::error FLW 949 "Chain $number passes through [$inst getName]."
-      }
-      set net [$input getNet]
-    }
-  }
-  if {[llength $traced] != [llength $order]} {
-    utl::error FLW 950 "Chain $number traces [llength $traced] flops of [llength $order]."
-  }
+  scan_trace $number $net $head $order seen
 
   set wire 0
   set last [dict get $ends $number start]
@@ -422,12 +266,4 @@ foreach number [lsort -integer [dict keys $chains]] {
     [dict get $ends $number head_name]]
 }
 
-set flop_total 0
-foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} {
-    incr flop_total
-  }
-}
-if {[dict size $seen] != $flop_total} {
-  utl::error FLW 951 "[dict size $seen] of $flop_total scan flops are on chains."
-}
+scan_check_all $seen
