@@ -84,25 +84,34 @@ module fxc_align_fifo (
     end
   end
 
-  // Storage, one clock gate per entry
+  // Storage, one clock gate per entry and row
+  // Each row's twelve bits of an entry have a gate of their own, so that a
+  // gate and its registers lie together beside the row that reads them, and
+  // the clock tree sees one small gated branch per gate.
   logic [47:0] storage [DEPTH];
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic        entry_clk;
-    logic [47:0] entry_q;
+    logic entry_write;
 
-    fxc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (write_accept && write_pointer_q == 6'(i)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
+    assign entry_write = write_accept && write_pointer_q == 6'(i);
 
-    always_ff @(posedge entry_clk) begin
-      entry_q <= write_data;
+    for (genvar v = 0; v < 4; v++) begin : g_row
+      logic        row_clk;
+      logic [11:0] row_q;
+
+      fxc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (entry_write),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+      );
+
+      always_ff @(posedge row_clk) begin
+        row_q <= write_data[12*v +: 12];
+      end
+
+      assign storage[i][12*v +: 12] = row_q;
     end
-
-    assign storage[i] = entry_q;
   end
 
   // Head read and data pipeline

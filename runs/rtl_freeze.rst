@@ -47,5 +47,15 @@ Changes after freeze
        that cut a response after its header left the processor unable to
        frame the stream (design review R12).
 
-Neither outline moved, since the change sits in the top's parser and adds
-one state.
+   * - (this commit)
+     - The alignment FIFO gates each entry's four rows apart, one clock gate
+       for every twelve bits, in place of one gate for all 48.
+     - The flat clock check measured 57.7 ps between the top's own
+       registers at SS against our 35 ps target. The latest were FIFO
+       entries: one gate clocked 48 registers spread over the four rows,
+       about 200 µm apart, and the tree builder misjudged those gated
+       branches by up to 40 ps.
+
+Neither outline moved. The first change sits in the top's parser and adds
+one state. The second adds 192 clock gates (183 cells) to the top and
+leaves its function unchanged.
