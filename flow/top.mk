@@ -53,7 +53,7 @@ top_settings = $(shell grep -E '$(call top_pattern,$(1))' $(TOP_CONFIG))
 top_other_settings = $(shell grep -E '^export ' $(TOP_CONFIG) | grep -v -E '$(call top_pattern,$(1))')
 
 TOP_PLACE_VARS = PLACE_[A-Z_]+ GPL_[A-Z_]+ POST_GLOBAL_PLACE_SKIP_IO_TCL [A-Z_]*REPAIR_TIMING_POST_PLACE_TCL
-TOP_CTS_VARS = LAYER_PARASITICS_FILE CTS_[A-Z_]+ SKIP_CTS_REPAIR_TIMING POST_CTS_TCL TOP_FLOW_SDC \
+TOP_CTS_VARS = LAYER_PARASITICS_FILE CTS_[A-Z_]+ SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL TOP_FLOW_SDC \
 	SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 TOP_ROUTE_VARS = FASTROUTE_TCL [A-Z_]*ROUTE[A-Z_]* SKIP_INCREMENTAL_REPAIR FILL_CELLS
 TOP_FINISH_VARS = PRE_FINAL_REPORT_TCL ADDITIONAL_GDS
@@ -79,7 +79,7 @@ $(TOP_STAMPS)/place.sum: FORCE
 		$(call top_settings,$(TOP_PLACE_VARS)))
 
 $(TOP_STAMPS)/cts.sum: FORCE
-	$(call content_stamp,$(addprefix $(TOP_SCRIPTS)/,top_rc.tcl top_cts.tcl flow_procs.tcl) $(TOP_SDC),\
+	$(call content_stamp,$(addprefix $(TOP_SCRIPTS)/,top_rc.tcl top_gates.tcl top_cts.tcl flow_procs.tcl) $(TOP_SDC),\
 		$(call top_settings,$(TOP_CTS_VARS)) $(PNR_TOP_CTS_BOUNDS))
 
 $(TOP_STAMPS)/route.sum: FORCE

@@ -47,7 +47,7 @@ Changes after freeze
        that cut a response after its header left the processor unable to
        frame the stream (design review R12).
 
-   * - (this commit)
+   * - 75956be
      - The alignment FIFO gates each entry's four rows apart, one clock gate
        for every twelve bits, in place of one gate for all 48.
      - The flat clock check measured 57.7 ps between the top's own

@@ -86,8 +86,10 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_SCRIPTS)/top_place_repair.tcl
 # by the clock latency that the tile's view declares. Its skew and slew
 # bounds arrive as CTS_BOUNDS. The skew bound is 20 ps, under the 35 ps
 # target, because a bound of 35 ps left the top's registers 65 ps apart.
-# They still come out about 59 ps apart, since the alignment FIFO's gated
-# entries are balanced only coarsely.
+# The alignment FIFO's clock gates are first moved to the centre of their
+# registers, since the builder balances a gated branch only as well as it
+# can estimate the gated net.
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_gates.tcl
 export LAYER_PARASITICS_FILE = $(TOP_SCRIPTS)/top_rc.tcl
 export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets $(CTS_BOUNDS)
 
