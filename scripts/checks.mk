@@ -1,8 +1,8 @@
-# Checks across the hierarchy: flat timing, flat clock, scan shift and four-state reset
+# Checks across the hierarchy (flat timing, flat clock, scan shift, four-state reset) and timing reports
 
 include tools/checks.mk
 
-CHECKS := $(BUILD)/checks
+CHECKS ?= $(BUILD)/checks
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 CHECK_CORNERS := slow typical fast
 CHECK_SDC := constraints/fxc_top_func.sdc
@@ -10,16 +10,21 @@ CHECK_SDC := constraints/fxc_top_func.sdc
 CHECK_FLAT_LIMIT_PS ?= 25
 CHECK_BLOCK_INSERTION_PS ?= 600
 CHECK_BLOCK_SKEW_PS ?= 100
+CHECK_TOP_SKEW_PS ?= 35
+CHECK_TILE_HOP_PS ?= 35
 
-.PHONY: check-hierarchy check-flat-timing check-flat-timing-bad check-flat-joint-bad check-flat-clock check-scan-shift check-scan-shift-tile \
-	check-scan-shift-top check-scan-shift-bad check-x-reset check-x-reset-rtl check-x-reset-netlist \
-	check-x-reset-bad
+.PHONY: check-hierarchy check-flat-timing check-flat-timing-bad check-flat-joint-bad check-flat-clock check-tile-hop-bad \
+	check-top-skew-bad check-scan-shift check-scan-shift-tile check-scan-shift-top check-scan-shift-bad check-x-reset \
+	check-x-reset-rtl check-x-reset-netlist check-x-reset-bad report-flat-table report-worst-paths
 
 # Kit
 CHECK_CELL_LEFS := $(foreach vt,L R SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECK_LEFS := $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef $(CHECK_CELL_LEFS)
+# The kit has a later SIMPLE RVT FF file beside the one that the flow and
+# sign-off read, and the timer would take delays from the last one read, so
+# only the first file of each group by name is taken.
 check_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
-	$(wildcard $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))
+	$(firstword $(sort $(wildcard $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))))
 CHECK_LIBS_slow := $(call check_libs,SS)
 CHECK_LIBS_typical := $(call check_libs,TT)
 CHECK_LIBS_fast := $(call check_libs,FF)
@@ -72,8 +77,8 @@ check_each = status=0; for target in $(1); do $(MAKE) --no-print-directory $$tar
 # Every check and every bad-input case, which passes only when its check
 # refuses the doctored copy.
 check-hierarchy:
-	@$(call check_each,check-flat-timing check-flat-timing-bad check-flat-joint-bad check-flat-clock check-scan-shift \
-		check-scan-shift-bad check-x-reset check-x-reset-bad)
+	@$(call check_each,check-flat-timing check-flat-timing-bad check-flat-joint-bad check-flat-clock check-tile-hop-bad \
+		check-top-skew-bad check-scan-shift check-scan-shift-bad check-x-reset check-x-reset-bad)
 
 # Placed top
 $(CHECK_TOP_PLACE)/fxc_top.v $(CHECK_TOP_PLACE)/fxc_top_tree.v $(CHECK_TOP_PLACE)/fxc_top_tree.spef &: \
@@ -161,8 +166,83 @@ check-flat-joint-bad: $(CHECK_TOP_INPUTS)
 		|| { echo "The check with inputs together failed, but not on setup."; exit 1; }
 	@echo "The check with inputs together refused a clock 600 ps short, as it should."
 
+# The twelve largest differences of the last check-flat-timing, for each
+# corner, check and direction of the tile pins, in one table.
+CHECK_FLAT_TABLE := $(CHECK_FLAT)/table.txt
+
+report-flat-table:
+	@$(call check_need,$(foreach corner,$(CHECK_CORNERS),$(CHECK_FLAT)/$(corner).rpt), (run make check-flat-timing first))
+	@rm -f $(CHECK_FLAT_TABLE)
+	@( echo "Tile's view against flat timing, largest difference (flat less view) at a tile pin, from $(CHECK_FLAT)"; \
+	  echo; \
+	  printf '%-8s %-6s %-9s %5s %10s  %-32s %s\n' corner check direction pins "diff (ps)" "at pin" "verdict (at most $(CHECK_FLAT_LIMIT_PS) ps)"; \
+	  for corner in $(CHECK_CORNERS); do \
+	    for kind in setup hold; do \
+	      for direction in input output; do \
+	        line=$$(grep -E "^(PASS|FAIL)  $$corner +$$kind +$$direction +[0-9]+ pins, largest difference +[-+][0-9.]+ ps at " \
+	          $(CHECK_FLAT)/$$corner.rpt); \
+	        if [ $$(printf '%s' "$$line" | grep -c .) -ne 1 ]; then \
+	          echo "FAIL  no single $$corner $$kind $$direction line in $(CHECK_FLAT)/$$corner.rpt" >&2; exit 1; \
+	        fi; \
+	        set -- $$line; \
+	        printf '%-8s %-6s %-9s %5s %10s  %-32s %s\n' $$2 $$3 $$4 $$5 $$9 $${12} $$1; \
+	      done; \
+	    done; \
+	  done ) > $(CHECK_FLAT_TABLE).new || { rm -f $(CHECK_FLAT_TABLE).new; exit 1; }
+	@mv $(CHECK_FLAT_TABLE).new $(CHECK_FLAT_TABLE)
+	@cat $(CHECK_FLAT_TABLE)
+
+# Worst paths
+# The five worst setup paths at the slow corner and hold paths at the fast
+# corner, for each level in each mode, timed as sign-off times them: the tile
+# alone, and the top on the tile's view. It is a report, which fails only
+# when it cannot be made.
+CHECK_WORST := $(CHECKS)/worst_paths
+CHECK_MODES := func shift
+
+# $(1) level, $(2) corner
+check_worst_design = $(if $(filter fxc_top,$(1)),CHECK_NETLIST=$(CHECK_TOP_TIMED) CHECK_SPEF=$(call check_top_spef,$(2)) \
+	CHECK_TILE_LIB=$(CHECK_TILE_VIEWS)/fxc_tile_$(2).lib,CHECK_NETLIST=$(CHECK_TILE_NETLIST) CHECK_SPEF=$(CHECK_TILE_SPEF))
+
+# $(1) level, $(2) mode, $(3) corner, $(4) max or min
+check_worst_paths = CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_DELAY=$(4) CHECK_LIBS='$(CHECK_LIBS_$(3))' \
+	$(call check_worst_design,$(1),$(3)) CHECK_SDC=constraints/$(1)_$(2).sdc CHECK_THREADS=$(CHECK_THREADS) \
+	CHECK_PATHS=$(CHECK_WORST)/parts/$(1)_$(2)_$(3).txt \
+	$(call check_timer,scripts/worst_paths.tcl,$(CHECK_WORST)/parts/$(1)_$(2)_$(3).log) \
+	|| { grep '^FAIL' $(CHECK_WORST)/parts/$(1)_$(2)_$(3).log || tail -5 $(CHECK_WORST)/parts/$(1)_$(2)_$(3).log; \
+	     echo "FAIL  worst paths of $(1) in $(2) mode at $(3)"; exit 1; }
+
+# $(1) level, $(2) mode
+define report_worst_paths
+	@mkdir -p $(CHECK_WORST)/parts
+	@rm -f $(CHECK_WORST)/$(1)_$(2).txt $(CHECK_WORST)/parts/$(1)_$(2)_*
+	@$(call check_worst_paths,$(1),$(2),slow,max)
+	@$(call check_worst_paths,$(1),$(2),fast,min)
+	@{ cat $(CHECK_WORST)/parts/$(1)_$(2)_slow.txt; echo; cat $(CHECK_WORST)/parts/$(1)_$(2)_fast.txt; } \
+		> $(CHECK_WORST)/$(1)_$(2).txt
+	@echo "Worst paths of $(1) in $(2) mode in $(CHECK_WORST)/$(1)_$(2).txt"
+endef
+
+report-worst-paths:
+	@$(call check_each,$(foreach level,fxc_tile fxc_top,$(addprefix report-worst-paths-$(level)-,$(CHECK_MODES))))
+
+report-worst-paths-fxc_tile-%:
+	@$(call check_need,$(CHECK_TILE_NETLIST) $(CHECK_TILE_SPEF))
+	$(call report_worst_paths,fxc_tile,$*)
+
+report-worst-paths-fxc_top-%: $(CHECK_TOP_INPUTS)
+	@$(check_need_top)
+	@$(call check_need,$(foreach corner,slow fast,$(CHECK_TILE_VIEWS)/fxc_tile_$(corner).lib $(call check_top_spef,$(corner))))
+	$(call report_worst_paths,fxc_top,$*)
+
 # Flat clock
+# Block insertion and skew, the spread of the top's own registers, and the
+# difference in mean arrival across every tile to tile hop.
 CHECK_CLOCK := $(CHECKS)/flat_clock/$(CHECK_TOP)
+
+check_flat_clock = $(call check_flat_design,$(1)) CHECK_VIEW=flat \
+	CHECK_MAX_INSERTION_PS=$(CHECK_BLOCK_INSERTION_PS) CHECK_MAX_SKEW_PS=$(CHECK_BLOCK_SKEW_PS) \
+	CHECK_MAX_TOP_SKEW_PS=$(CHECK_TOP_SKEW_PS) CHECK_MAX_HOP_PS=$(CHECK_TILE_HOP_PS)
 
 check-flat-clock:
 	@$(call check_each,$(addprefix check-flat-clock-,$(CHECK_CORNERS)))
@@ -170,10 +250,43 @@ check-flat-clock:
 check-flat-clock-%: $(CHECK_TOP_INPUTS)
 	@$(check_need_top)
 	@mkdir -p $(CHECK_CLOCK)
-	@$(call check_flat_design,$*) CHECK_VIEW=flat CHECK_REPORT=$(CHECK_CLOCK)/$*.rpt \
-		CHECK_MAX_INSERTION_PS=$(CHECK_BLOCK_INSERTION_PS) CHECK_MAX_SKEW_PS=$(CHECK_BLOCK_SKEW_PS) \
+	@$(call check_flat_clock,$*) CHECK_REPORT=$(CHECK_CLOCK)/$*.rpt \
 		$(call check_timer,scripts/flat_clock.tcl,$(CHECK_CLOCK)/$*.log); \
 	$(call check_verdict,$(CHECK_CLOCK)/$*.rpt,$(CHECK_CLOCK)/$*.log)
+
+# Each case script delays one clock net at the slow corner. The net into one
+# tile gets 100 ps more, which the hop check must refuse. The earliest top
+# register is moved to 100 ps past the latest, and the top's skew check must
+# name it as its latest, because the top misses its skew target even without
+# the case.
+CHECK_CLOCK_BAD := $(CHECKS)/flat_clock_bad
+
+# $(1) case script in tests/cases, without its extension
+check_clock_case = $(call check_flat_clock,slow) CHECK_CASE=tests/cases/$(1).tcl CHECK_REPORT=$(CHECK_CLOCK_BAD)/$(1).rpt \
+	$(call check_timer,scripts/flat_clock.tcl,$(CHECK_CLOCK_BAD)/$(1).log)
+
+check-tile-hop-bad: $(CHECK_TOP_INPUTS)
+	@$(check_need_top)
+	@mkdir -p $(CHECK_CLOCK_BAD)
+	@if $(call check_clock_case,tile_clock_late); then \
+	  echo "The flat clock check passed a tile clock 100 ps late."; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL|        case)' $(CHECK_CLOCK_BAD)/tile_clock_late.rpt || tail -5 $(CHECK_CLOCK_BAD)/tile_clock_late.log
+	@grep -q '^FAIL  slow    clk      tile hops .*u_tile_r1_c1' $(CHECK_CLOCK_BAD)/tile_clock_late.rpt \
+		|| { echo "The flat clock check failed, but not on a hop of u_tile_r1_c1."; exit 1; }
+	@echo "The hop check refused the tile clock 100 ps late, as it should."
+
+check-top-skew-bad: $(CHECK_TOP_INPUTS)
+	@$(check_need_top)
+	@mkdir -p $(CHECK_CLOCK_BAD)
+	@if $(call check_clock_case,top_register_late); then \
+	  echo "The flat clock check passed a top register clock 100 ps past the latest."; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL|        case)' $(CHECK_CLOCK_BAD)/top_register_late.rpt || tail -5 $(CHECK_CLOCK_BAD)/top_register_late.log
+	@pin=$$(sed -n 's/^        case: .* clock pin //p' $(CHECK_CLOCK_BAD)/top_register_late.rpt); \
+	test -n "$$pin" && grep '^FAIL  slow    clk      top skew ' $(CHECK_CLOCK_BAD)/top_register_late.rpt | grep -q -F "latest $$pin)" \
+		|| { echo "The flat clock check failed, but not with the delayed register as the top's latest."; exit 1; }
+	@echo "The top's skew check refused a register clock 100 ps past the latest, as it should."
 
 # Cell models for simulation
 # The kit models its RVT cells only. LVT and SLVT cells have the same logic,

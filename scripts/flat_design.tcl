@@ -62,3 +62,14 @@ if {$view ne "model"} {
     read_spef -path [get_full_name $tile] $::env(CHECK_TILE_SPEF)
   }
 }
+
+# Doctored case
+# A bad-input target names a script of tests/cases here, which changes the
+# timed design before the check measures it.
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+  if {![file readable $::env(CHECK_CASE)]} {
+    say "FAIL  $::env(CHECK_CASE) is missing"
+    exit 1
+  }
+  source $::env(CHECK_CASE)
+}
