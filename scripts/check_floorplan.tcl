@@ -375,13 +375,11 @@ proc check_fxc_top_settings {} {
   check "scan groups" [expr {[list {*}$::env(SCAN_GROUPS)] eq $planned}] "SCAN_GROUPS $::env(SCAN_GROUPS), planned $planned"
 }
 
-proc check_fxc_top {} {
-  global block die units tech
-  set aspect [expr {double([$die dx]) / [$die dy]}]
-  check "outline" [expr {$aspect >= 1.55 && $aspect <= 1.65}] \
-    [format "%s x %s um, %.3f:1, target about 1.6:1" [microns [$die dx]] [microns [$die dy]] $aspect]
-
-  # Twelve tiles in R0 on a grid of rows and columns
+# Twelve tiles in R0 on a grid of rows and columns, with channels of at
+# most 10 um between neighbours. Returns the tiles' boxes by row and column,
+# or nothing when a tile is missing or misplaced.
+proc check_tile_array {} {
+  global block units
   set tiles [dict create]
   set wrong {}
   for {set v 0} {$v < 4} {incr v} {
@@ -400,10 +398,9 @@ proc check_fxc_top {} {
   check "tile orientation" [expr {[llength $wrong] == 0}] \
     [expr {[llength $wrong] == 0 ? "12 tiles placed in R0" : [join $wrong "; "]}]
   if {[llength $wrong] > 0} {
-    return
+    return ""
   }
 
-  # Channels between neighbouring tiles, at most 10 um
   set gaps {}
   for {set v 0} {$v < 4} {incr v} {
     for {set j 0} {$j < 3} {incr j} {
@@ -420,11 +417,21 @@ proc check_fxc_top {} {
   set wide [tcl::mathfunc::max {*}$gaps]
   check "channels" [expr {$narrow > 0 && $wide <= 10 * $units}] \
     "[microns $narrow] to [microns $wide] um between tiles, limit 10 um"
+  return $tiles
+}
 
-  # Keep-out
-  # The monitor's corner is the M7 obstruction that reaches the north-east
-  # corner of the die. M1 to M6 must be blocked over the same area, and no
-  # cell may overlap it.
+proc overlaps {box keep_out} {
+  return [expr {[$box xMin] < [$keep_out xMax] && [$box xMax] > [$keep_out xMin]
+    && [$box yMin] < [$keep_out yMax] && [$box yMax] > [$keep_out yMin]}]
+}
+
+# Keep-out
+# The monitor's corner is the M7 obstruction that reaches the north-east
+# corner of the die. M1 to M6 must be blocked over the same area, and no
+# cell may overlap it, fill and taps included. Returns the box, or nothing
+# when there is no such obstruction.
+proc check_keep_out {tiles} {
+  global block die
   set keep_out ""
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -434,49 +441,183 @@ proc check_fxc_top {} {
   }
   if {$keep_out eq ""} {
     check "keep-out" 0 "no M7 obstruction in the north-east corner"
-  } else {
-    set tile_area [expr {double([[dict get $tiles 0 0] getDX]) * [[dict get $tiles 0 0] getDY]}]
-    set ratio [expr {double([$keep_out getDX]) * [$keep_out getDY] / $tile_area}]
-    set missing {}
-    for {set level 1} {$level <= 7} {incr level} {
-      set covered 0
-      foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        if {[[$box getTechLayer] getName] eq "M$level" && [$box xMin] <= [$keep_out xMin] && [$box yMin] <= [$keep_out yMin]
-            && [$box xMax] >= [$keep_out xMax] && [$box yMax] >= [$keep_out yMax]} {
-          set covered 1
+    return ""
+  }
+
+  set tile_area [expr {double([[dict get $tiles 0 0] getDX]) * [[dict get $tiles 0 0] getDY]}]
+  set ratio [expr {double([$keep_out getDX]) * [$keep_out getDY] / $tile_area}]
+  set missing {}
+  for {set level 1} {$level <= 7} {incr level} {
+    set covered 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq "M$level" && [$box xMin] <= [$keep_out xMin] && [$box yMin] <= [$keep_out yMin]
+          && [$box xMax] >= [$keep_out xMax] && [$box yMax] >= [$keep_out yMax]} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      lappend missing M$level
+    }
+  }
+  set inside {}
+  foreach inst [$block getInsts] {
+    if {[overlaps [$inst getBBox] $keep_out]} {
+      lappend inside [$inst getName]
+    }
+  }
+  check "keep-out size" [expr {$ratio >= 1.9 && $ratio <= 2.2}] \
+    [format "%s x %s um from (%s, %s), %.2f tile outlines" [microns [$keep_out getDX]] [microns [$keep_out getDY]] \
+      [microns [$keep_out xMin]] [microns [$keep_out yMin]] $ratio]
+  check "keep-out blockages" [expr {[llength $missing] == 0}] \
+    [expr {[llength $missing] == 0 ? "M1 to M7 blocked" : "not blocked on $missing"}]
+  check "keep-out cells" [expr {[llength $inside] == 0}] \
+    [expr {[llength $inside] == 0 ? "no cell inside" : "[llength $inside] cells inside, such as [lrange $inside 0 4]"}]
+
+  set above {}
+  foreach bterm [$block getBTerms] {
+    set box [pin_box $bterm]
+    if {[pin_edge $bterm] eq "east" && [$box yMax] > [$keep_out yMin]} {
+      lappend above [$bterm getName]
+    }
+  }
+  check "east pins" [expr {[llength $above] == 0}] \
+    [expr {[llength $above] == 0 ? "all below the keep-out" : "beside the keep-out: [lrange $above 0 9]"}]
+  return $keep_out
+}
+
+# Routing in the keep-out
+# No shape on M1 to M7, or on the cuts between them, may overlap the
+# keep-out: signal wires, special wires, the vias of both by each of their
+# boxes, metal fill and pins. Vias from M7 up count by their M7 box. A
+# shape that only touches the keep-out's edge is outside.
+proc keep_out_layers {} {
+  global tech
+  set names {}
+  for {set level 1} {$level <= 7} {incr level} {
+    set metal [$tech findRoutingLayer $level]
+    lappend names [$metal getName]
+    if {$level < 7} {
+      lappend names [[$metal getUpperLayer] getName]
+    }
+  }
+  return $names
+}
+
+# Boxes of a via on the checked layers that overlap the keep-out, placed at
+# the via's origin
+proc via_inside {via origin keep_out layers} {
+  lassign $origin x y
+  set found {}
+  foreach box [$via getBoxes] {
+    set layer [[$box getTechLayer] getName]
+    if {$layer in $layers && [$box xMin] + $x < [$keep_out xMax] && [$box xMax] + $x > [$keep_out xMin]
+        && [$box yMin] + $y < [$keep_out yMax] && [$box yMax] + $y > [$keep_out yMin]} {
+      lappend found $layer
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc note_shape {category what layer x y} {
+  upvar 1 found found
+  dict lappend found $category [format "%s on %s at (%s, %s)" $what $layer [microns $x] [microns $y]]
+}
+
+proc check_keep_out_routing {keep_out} {
+  global block
+  set layers [keep_out_layers]
+  set found [dict create wires {} vias {} "special wires" {} "special vias" {} fill {} pins {}]
+
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set wires 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    incr wires
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set inside [via_inside $via [$shape getViaXY] $keep_out $layers]
+          if {[llength $inside] > 0} {
+            note_shape vias "[$net getName] [$via getName]" [join $inside /] [$shape xMin] [$shape yMin]
+          }
+        } elseif {[[$shape getTechLayer] getName] in $layers && [overlaps $shape $keep_out]} {
+          note_shape wires [$net getName] [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin]
         }
       }
-      if {!$covered} {
-        lappend missing M$level
-      }
     }
-    set inside {}
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      if {[$box xMin] < [$keep_out xMax] && [$box xMax] > [$keep_out xMin]
-          && [$box yMin] < [$keep_out yMax] && [$box yMax] > [$keep_out yMin]} {
-        lappend inside [$inst getName]
-      }
-    }
-    check "keep-out size" [expr {$ratio >= 1.9 && $ratio <= 2.2}] \
-      [format "%s x %s um from (%s, %s), %.2f tile outlines" [microns [$keep_out getDX]] [microns [$keep_out getDY]] \
-        [microns [$keep_out xMin]] [microns [$keep_out yMin]] $ratio]
-    check "keep-out blockages" [expr {[llength $missing] == 0}] \
-      [expr {[llength $missing] == 0 ? "M1 to M7 blocked" : "not blocked on $missing"}]
-    check "keep-out cells" [expr {[llength $inside] == 0}] \
-      [expr {[llength $inside] == 0 ? "no cell inside" : "[llength $inside] cells inside, such as [lrange $inside 0 4]"}]
-
-    set above {}
-    foreach bterm [$block getBTerms] {
-      set box [pin_box $bterm]
-      if {[pin_edge $bterm] eq "east" && [$box yMax] > [$keep_out yMin]} {
-        lappend above [$bterm getName]
-      }
-    }
-    check "east pins" [expr {[llength $above] == 0}] \
-      [expr {[llength $above] == 0 ? "all below the keep-out" : "beside the keep-out: [lrange $above 0 9]"}]
   }
+
+  set special 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        incr special
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set inside [via_inside $via [$box getViaXY] $keep_out $layers]
+          if {[llength $inside] > 0} {
+            note_shape "special vias" "[$net getName] [$via getName]" [join $inside /] [$box xMin] [$box yMin]
+          }
+        } elseif {[[$box getTechLayer] getName] in $layers && [overlaps $box $keep_out]} {
+          note_shape "special wires" [$net getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin]
+        }
+      }
+    }
+  }
+
+  foreach fill [$block getFills] {
+    set rect [$fill getRect]
+    if {[[$fill getTechLayer] getName] in $layers && [overlaps $rect $keep_out]} {
+      note_shape fill fill [[$fill getTechLayer] getName] [$rect xMin] [$rect yMin]
+    }
+  }
+
+  foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] in $layers && [overlaps $box $keep_out]} {
+          note_shape pins [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin]
+        }
+      }
+    }
+  }
+
+  set span "[lindex $layers 0] to [lindex $layers end]"
+  set totals [dict create wires "$wires routed nets" vias "$wires routed nets" "special wires" "$special special shapes" \
+    "special vias" "$special special shapes" fill "[llength [$block getFills]] fill shapes" pins "[llength [$block getBTerms]] pins"]
+  dict for {category shapes} $found {
+    check "keep-out $category" [expr {[llength $shapes] == 0}] \
+      [expr {[llength $shapes] == 0 ? "none on $span inside, of [dict get $totals $category]" \
+        : "[llength $shapes] inside, such as [join [lrange $shapes 0 2] {; }]"}]
+  }
+}
+
+proc check_fxc_top {} {
+  global block die units tech
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  check "outline" [expr {$aspect >= 1.55 && $aspect <= 1.65}] \
+    [format "%s x %s um, %.3f:1, target about 1.6:1" [microns [$die dx]] [microns [$die dy]] $aspect]
+
+  set tiles [check_tile_array]
+  if {$tiles eq ""} {
+    return
+  }
+  check_keep_out $tiles
 
   check_pin_sides {
     smp_* west {M4 M6}
@@ -508,16 +649,62 @@ proc check_fxc_top {} {
   }
 }
 
-# Settings, then the placed design where there is one
-if {$level ni {fxc_tile fxc_top}} {
-  puts "$level is neither fxc_tile nor fxc_top"
+# The stock final report deletes the routing obstructions, so the routed
+# top takes them back from the floorplan that made them, whose die must be
+# the same.
+proc restore_obstructions {def} {
+  global block tech
+  set db [odb::dbDatabase_create]
+  foreach lef [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)] {
+    odb::read_lef $db $lef
+  }
+  set floorplan [[odb::read_def [$db getTech] $def] getBlock]
+  set die [$block getDieArea]
+  set floorplan_die [$floorplan getDieArea]
+  set same [expr {[$die xMin] == [$floorplan_die xMin] && [$die yMin] == [$floorplan_die yMin]
+    && [$die xMax] == [$floorplan_die xMax] && [$die yMax] == [$floorplan_die yMax]}]
+  set obstructions [$floorplan getObstructions]
+  check "floorplan" [expr {$same && [llength $obstructions] > 0}] \
+    "[llength $obstructions] routing obstructions taken from $def[expr {$same ? "" : ", whose die differs"}]"
+  foreach obstruction $obstructions {
+    set box [$obstruction getBBox]
+    odb::dbObstruction_create $block [$tech findLayer [[$box getTechLayer] getName]] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+# The routed top is held to its tile array and keep-out alone.
+proc check_fxc_top_routed {} {
+  if {[info exists ::env(CHECK_FLOORPLAN_DEF)]} {
+    restore_obstructions $::env(CHECK_FLOORPLAN_DEF)
+  }
+  set tiles [check_tile_array]
+  if {$tiles eq ""} {
+    return
+  }
+  set keep_out [check_keep_out $tiles]
+  if {$keep_out ne ""} {
+    check_keep_out_routing $keep_out
+  }
+}
+
+# Settings, then the placed design where there is one, or else the routed top
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+if {!($stage eq "placed" && $level in {fxc_tile fxc_top}) && !($stage eq "routed" && $level eq "fxc_top")} {
+  puts "FAIL  no check of the $stage $level"
   exit 1
 }
-puts "Floorplan and scan check of $level"
-check_${level}_settings
+if {$stage eq "placed"} {
+  puts "Floorplan and scan check of $level"
+  check_${level}_settings
+} else {
+  puts "Tile array and keep-out check of the routed $level"
+}
 
-if {$::env(CHECK_DEF) eq ""} {
+if {$::env(CHECK_DEF) eq "" && $stage eq "placed"} {
   puts "$level: no placed DEF, so only the settings are checked"
+} elseif {$::env(CHECK_DEF) eq ""} {
+  check "design" 0 "no routed DEF given"
 } else {
   read_lef $::env(TECH_LEF)
   read_lef $::env(SC_LEF)
@@ -529,11 +716,13 @@ if {$::env(CHECK_DEF) eq ""} {
   set tech [[ord::get_db] getTech]
   set units [$block getDefUnits]
   set die [$block getDieArea]
-  puts "$level placed, $::env(CHECK_DEF)"
+  puts "$level $stage, $::env(CHECK_DEF)"
   if {[$block getName] ne $level} {
     check "design" 0 "the DEF holds [$block getName]"
-  } else {
+  } elseif {$stage eq "placed"} {
     check_${level}
+  } else {
+    check_${level}_routed
   }
 }
 
