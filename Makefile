@@ -144,14 +144,15 @@ sim:
 	@exit 1
 endif
 
-# Checks across the hierarchy
+# Checks across the hierarchy, and of the final layouts
 include scripts/checks.mk
+include scripts/layout_checks.mk
 
 # Full sign-off
 # Every level from the RTL to GDS, ECO stages included, then the sign-off
-# runs and our own checks. The tile goes first, since the top reads its
-# views and its verdict. Each step runs after an earlier failure too, and
-# the summary lists what failed.
+# runs, our own checks and reports, and the hand-off views. The tile goes
+# first, since the top reads its views and its verdict. Each step runs after
+# an earlier failure too, and the summary lists what failed.
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 
 # RECORD=1 writes the runs' figures to runs/signoff.csv, to be committed
@@ -167,8 +168,11 @@ signoff:
 	$(call signoff_step,tile-checks,tile-layout,$(MAKE) --no-print-directory check-tile-layout)
 	$(call signoff_step,top-layout,tile-layout,$(MAKE) --no-print-directory top-eco top-picture)
 	$(call signoff_step,top-signoff,top-layout,signoff run signoff/fxc_top.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/fxc_top)
-	$(call signoff_step,floorplan-checks,top-layout,$(MAKE) --no-print-directory check-floorplan)
+	$(call signoff_step,floorplan-checks,top-layout,$(MAKE) --no-print-directory -k check-floorplan check-layout-final)
 	$(call signoff_step,hierarchy-checks,top-layout,$(MAKE) --no-print-directory check-hierarchy)
+	$(call signoff_step,timing-reports,top-layout,$(MAKE) --no-print-directory report-flat-table report-worst-paths)
+	$(call signoff_step,handoff,top-signoff,grep -qx 'tile-signoff PASS' $(SIGNOFF_LOGS)/results \
+		|| { echo "not run, because tile-signoff failed"; exit 1; }; $(MAKE) --no-print-directory handoff)
 	@passed=$$(grep -c ' PASS$$' $(SIGNOFF_LOGS)/results); \
 	failed=$$(grep -c ' FAIL$$' $(SIGNOFF_LOGS)/results); \
 	echo "$$passed passed, $$failed failed"; \
@@ -232,12 +236,16 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Pictures for the README
-# A reduced copy of the routed top's picture, which the top's flow writes
-# (make top-picture). The README shows it.
+# Reduced copies of the routed top's and tile's pictures, which the flows
+# write (make top-picture, make tile-picture). The README shows them.
 DOC_PICTURE_WIDTH := 720
 
-doc/images/%.png: $(BUILD)/fxc_top/pictures/%.png
+doc/images/fxc_top_%.png: $(BUILD)/fxc_top/pictures/fxc_top_%.png
 	mkdir -p $(@D)
 	convert $< -resize $(DOC_PICTURE_WIDTH)x $@
 
-doc-pictures: doc/images/fxc_top_final.png
+doc/images/fxc_tile_%.png: $(BUILD)/fxc_tile/pictures/fxc_tile_%.png
+	mkdir -p $(@D)
+	convert $< -resize $(DOC_PICTURE_WIDTH)x $@
+
+doc-pictures: doc/images/fxc_top_final.png doc/images/fxc_tile_final.png
