@@ -181,8 +181,8 @@ It counts from the mean arrival of ``clk`` (or ``mgmt_clk``) at the
 block's own registers, not from the edge at the ``clk`` pin. The chip's
 clock tree must deliver the edge to the equalizer's, the decoder's and the
 management processor's registers at that arrival, within their own skew.
-Every register on a port path is within 30 ps of the mean (sign-off's port
-skew). Sign-off and the flat clock script give the mean at each corner.
+Every register on a port path is within 5% of the period of the mean
+(50 ps for ``clk``), which sign-off checks as port skew. Sign-off and the flat clock script give the mean at each corner.
 On the layout of run fxc_top_16 it is:
 
 .. list-table::
@@ -204,10 +204,11 @@ On the layout of run fxc_top_16 it is:
 A new layout moves these figures, so chip integration must take them
 from the release it builds on.
 
-For example, ``cs_data`` has 1000 − 400 = 600 ps from the mean edge at our
-output registers to the decoder's register, which takes its edge at the
-same time. Counted from the ``clk`` pin instead, the block's insertion
-delay would come out of the decoder's share.
+For example, ``cs_data`` has an output delay of 400 ps, so the block has
+1000 − 400 = 600 ps from the mean edge at its output registers to the pin,
+and the decoder has 400 ps from the pin to its register, which takes its
+edge at the same mean arrival. Counted from the ``clk`` pin instead, the
+block's insertion delay would come out of the decoder's share.
 
 Packet stream
 -------------

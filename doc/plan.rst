@@ -485,6 +485,14 @@ final valid is 1. The head then passes through the FIFO data register to
 the ``fres_in`` launch register. The counting rules at the limits are part
 of the interface.
 
+Each entry has one clock gate per row, for the twelve bits of that row's
+pair, so 256 gates in all. The bits of a pair are read beside its row, so
+an entry's 48 flops spread over the four rows, about 200 µm. With one gate
+for all 48 (up to ``fxc_top_16``) the gated nets were that long, the clock
+tree builder misjudged them, and the top's registers came out 57.7 ps
+apart at SS against our 35 ps. Each gate is also placed at the centre of
+its twelve flops before the tree is built.
+
 Occupancy at full rate follows from the two tables. Let D be the decoder
 latency in cycles, from the edge at which the decoder takes a cancelled
 sample to the edge at which we take its final decision.
@@ -756,8 +764,9 @@ decisions on the east edge below the keep-out, and the packet port, scan,
 clocks and resets on the south edge with ``clk`` at the middle. That is 49
 pins on the west edge, 66 on the east edge and 75 on the south edge. West
 and east pins use a horizontal layer (M4 or M6) and south pins a vertical
-one (M5 or M7), on the track grid. The top routes signals on M1 to M7 and
-crosses the tiles on M6 and M7.
+one (M5 or M7), on the track grid. The top routes signals up to M7 and
+crosses the tiles on M6 and M7. M1 is used inside the cells only, so
+signal routing starts at M2.
 
 
 Clocks
@@ -837,7 +846,7 @@ The top segments are inserted in layout, after a first placement, in
 front of the ``scan_out`` ports. Each one takes its input from the last
 tile chain's ``scan_out`` pin and drives the ``scan_out`` port, so the
 tile pins keep the nets of the RTL and only the drivers of the
-``scan_out`` ports change. The 4,609 ``clk`` flops of the top are shared
+``scan_out`` ports change. The 4,610 ``clk`` flops of the top are shared
 out in runs of 288 or 289, by their place round the tile array, and each
 run starts near its tile pin and ends as near to its port on the south
 edge as the run allows. Chain 16 runs from ``scan_in[16]`` through all
