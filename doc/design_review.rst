@@ -144,9 +144,9 @@ tile and 2% in the top could not be shown to fail, but a first estimate of
 1.4 to 2.1% for the top keeps it on the list of risks.
 
 A second reading of the plan, again by working cases through it, found
-four more cases. R11 and R14 held only against the wording of the plan,
-since the design already defined the update in integers and counted the
-budgets from the registers' mean clock arrival, but neither rule was
+four more cases, and a bench sweep of two resets in a row found R15. R11
+and R14 held only against the wording of the plan, since the design
+already defined the update in integers and counted the budgets from the registers' mean clock arrival, but neither rule was
 stated where the case looked for it. R12 held against the design on the
 response side. R13 did not hold, because the design already held the
 parser in reset from the first cycles of a core reset.
@@ -206,3 +206,67 @@ parser in reset from the first cycles of a core reset.
        now says so and gives that arrival for chip-level clock balancing.
      - Sign-off timing and port-skew checks of the top. The flat clock
        script prints the mean arrival at each corner.
+   * - R15
+     - Two core resets of the shortest length, the second falling 14 to
+       19 or 32 to 35 ``clk`` cycles after the first rises (or a core reset
+       0 to 3 or 14 to 19 cycles after a management reset). The second
+       request is cleared by the close of the first handshake, which is
+       still high, and a stale acknowledge lets the close drop early. The
+       port reopens before the second handshake, and a late acknowledge
+       resets the management side after the core side has run, so old
+       requests and responses are replayed.
+     - high
+     - A core request counts only a close raised after it, and the
+       management side raises the close for a core request only once the
+       last acknowledge has fallen (RTL change after freeze, see the run
+       records).
+     - Bench run ``reset_pair``, which sweeps the spacing of two resets.
+
+
+Surviving mutant of the tile
+============================
+
+Sign-off's mutant check draws one mutant in the tile that no bench run
+can catch, and we keep it listed here as a survivor. It drops the reset
+of ``step_valid`` in ``fxc_coef_update``, the valid bit of the update
+products, so that the register loads ``err_valid`` (the tile's
+``err_out_valid``) at every edge, in reset as well. Under every sequence
+that the interface allows, the mutant changes nothing. Sign-off's proof
+can't show that, because it drives the tile's ``rst`` pin freely, and a
+one-cycle pulse there does expose the mutant.
+
+``step_valid`` has one reader, ``accumulate_enable``, which opens the
+accumulators' clock gates together with ``rst_q``. Let E1 be the first
+edge at which ``rst_q`` is 1 and E2 the edge after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Edge
+     - Design
+     - Mutant
+   * - E1
+     - ``step_valid``, ``err_out_valid`` and every ``acc`` load 0.
+     - ``step_valid`` loads the ``err_out_valid`` of the cycle before
+       E1, which can be 1. ``err_out_valid`` and every ``acc`` load 0.
+   * - E2, ``rst_q`` still 1
+     - As at E1.
+     - ``step_valid`` loads ``err_out_valid``, which is 0 since E1. The
+       gates are open for ``rst_q`` whatever ``step_valid`` holds, and
+       the reset branch of ``acc`` comes first, so every ``acc`` loads 0.
+
+From E2 on both hold the same state, so they agree at every later edge.
+With ``scan_en`` at 1 the gates are open anyway and ``step_valid`` is not
+read at all. The mutant therefore shows only when ``rst_q`` is 1 at E1
+alone, which takes a pulse of one cycle on the tile's ``rst``.
+
+The top drives that pin from ``rst_b_row``, two registers behind the
+synchronizer output ``rst_core``, with no logic that could shorten a
+pulse. ``rst_n`` must stay low for at least 4 ``clk`` cycles, so
+``rst_core`` stays high for at least four edges, or three when the
+synchronizer's first flop settles late as ``rst_n`` falls, and the tile's
+``rst`` and ``rst_q`` follow with the same length. The shortest reset in
+the bench gives four edges. A test could only reach the mutant with a
+reset shorter than the interface allows, so none is written, and the
+mutant stays on this list as a survivor.

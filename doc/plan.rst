@@ -610,12 +610,17 @@ reset. The handshake runs as follows.
 1. A core reset (``rst_a``) sets ``core_request`` in the ``clk`` domain,
    which stays set until ``close_c`` comes back. A core reset can be as
    short as one ``mgmt_clk`` cycle, which the synchronizer could miss.
+   Only a close raised after the request counts: if ``close_c`` is still
+   1 from an earlier handshake, the request waits until it has been 0.
 2. ``request_m`` is the synchronized management reset OR ``core_request``
    synchronized into ``mgmt_clk``.
 3. While ``request_m``, ``close_m`` or ``ack_m`` is 1, the port is closed,
    with ``pkt_in_ready`` and ``pkt_out_valid`` held at 0.
 4. ``request_m`` sets ``close_m``, which stays set until ``ack_m`` has been
-   1 for one ``mgmt_clk`` cycle. ``close_m`` is synchronized to ``clk`` as
+   1 for one ``mgmt_clk`` cycle. A management reset holds ``close_m`` for
+   as long as it lasts. A core request sets it only while ``ack_m`` is 0
+   and does not hold it, so a request that arrives late in a handshake
+   waits for that one to finish and then gets one of its own. ``close_m`` is synchronized to ``clk`` as
    ``close_c``, which holds the core side of both FIFOs in reset. The
    parser is held in reset by ``close_c`` or ``core_request``. ``ack_c`` is
    a register of ``close_c``, synchronized back to ``mgmt_clk`` as

@@ -29,14 +29,18 @@ module fxc_packet_port (
   input  logic [15:0] response_data
 );
 
-  // Core reset request, held until the close arrives. A core reset can be as
-  // short as four clk cycles, which mgmt_clk could miss.
+  // Core reset request, held until a close comes back that was raised after
+  // the request. A core reset can be as short as four clk cycles, which
+  // mgmt_clk could miss. A close still high from an earlier handshake does
+  // not count, so the request waits until the close has been low.
   logic core_request_q;
+  logic close_low_q;
   logic close_c;
   logic ack_c_q;
 
   always_ff @(posedge clk) begin
-    core_request_q <= core_rst | (core_request_q & ~close_c);
+    core_request_q <= core_rst | (core_request_q & ~(close_c & close_low_q));
+    close_low_q <= ~close_c | (core_request_q & close_low_q);
   end
 
   // Management side of the handshake
@@ -64,9 +68,11 @@ module fxc_packet_port (
 
   // The close is held until the acknowledge has reset the management side for
   // one mgmt_clk cycle. The zeroed pointers then cross into clk well before
-  // the core side is released.
+  // the core side is released. A core request raises the close only once the
+  // last acknowledge has fallen, and does not hold it, so a request that
+  // arrives late in a handshake gets a whole handshake of its own.
   always_ff @(posedge mgmt_clk) begin
-    close_m_q <= request_m | (close_m_q & ~ack_seen_m_q);
+    close_m_q <= ~mgmt_rst_n_sync | (core_request_m & ~ack_m) | (close_m_q & ~ack_seen_m_q);
     ack_seen_m_q <= ack_m;
   end
 

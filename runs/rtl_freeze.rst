@@ -56,6 +56,16 @@ Changes after freeze
        about 200 µm apart, and the tree builder misjudged those gated
        branches by up to 40 ps.
 
+   * - (packet port)
+     - A core reset request counts only a close raised after it, and the
+       management side raises the close for a core request only once the
+       last acknowledge has fallen.
+     - A bench sweep of two shortest core resets in a row failed: with the
+       second 14 to 19 cycles after the first, the port reopened before a
+       handshake of its own, and old requests and responses were replayed
+       (design review R15).
+
 Neither outline moved. The first change sits in the top's parser and adds
 one state. The second adds 192 clock gates (183 cells) to the top and
-leaves its function unchanged.
+leaves its function unchanged. The third adds one register to the packet
+port.
