@@ -38,6 +38,7 @@
       "rtl/fxc_parser.sv",
       "rtl/fxc_top.sv",
       "model/fxc_model.sv",
+      "tb/fxc_sync_jitter.sv",
       "tb/fxc_tb.sv"
     ],
     "inc": [],
@@ -53,7 +54,7 @@
       "+test=packets",
       "+test=core_reset",
       "+test=core_reset_slow",
-      "+test=mgmt_reset",
+      "+test=mgmt_reset,reset_jitter",
       "+test=reset_mid_packet,reset_pending_step"
     ]
   },

@@ -48,6 +48,7 @@
     "top": "fxc_tb",
     "files": [
       "model/fxc_model.sv",
+      "tb/fxc_sync_jitter.sv",
       "tb/fxc_tb.sv"
     ],
     "inc": [],
@@ -63,7 +64,7 @@
       "+test=packets",
       "+test=core_reset",
       "+test=core_reset_slow",
-      "+test=mgmt_reset",
+      "+test=mgmt_reset,reset_jitter",
       "+test=reset_mid_packet,reset_pending_step"
     ]
   },

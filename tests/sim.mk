@@ -4,12 +4,12 @@ SIM_DIR    := build/sim
 SIM_TOP    := fxc_tb
 SIM_PERIOD := 1
 SIM_TESTS  := workload line_rate config small_step,convergence saturation readback \
-              overflow,underflow packets core_reset core_reset_slow mgmt_reset \
+              overflow,underflow packets core_reset core_reset_slow mgmt_reset,reset_jitter \
               reset_mid_packet,reset_pending_step
 
 # Package first, then the rest of the RTL, the model and the bench
 SIM_RTL    := $(wildcard rtl/fxc_pkg.sv) $(filter-out rtl/fxc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SIM_BENCH  := model/fxc_model.sv tb/fxc_tb.sv
+SIM_BENCH  := model/fxc_model.sv tb/fxc_sync_jitter.sv tb/fxc_tb.sv
 
 # The clock gate wrapper instantiates a kit cell, whose model is read
 # from the installed platform and never copied here
