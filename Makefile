@@ -172,7 +172,7 @@ signoff:
 	$(call signoff_step,hierarchy-checks,top-layout,$(MAKE) --no-print-directory check-hierarchy)
 	$(call signoff_step,timing-reports,top-layout,$(MAKE) --no-print-directory report-flat-table report-worst-paths)
 	$(call signoff_step,handoff,top-signoff,grep -qx 'tile-signoff PASS' $(SIGNOFF_LOGS)/results \
-		|| { echo "not run, because tile-signoff failed"; exit 1; }; $(MAKE) --no-print-directory handoff)
+		|| { echo "not run because tile-signoff failed"; exit 1; }; $(MAKE) --no-print-directory handoff)
 	@passed=$$(grep -c ' PASS$$' $(SIGNOFF_LOGS)/results); \
 	failed=$$(grep -c ' FAIL$$' $(SIGNOFF_LOGS)/results); \
 	echo "$$passed passed, $$failed failed"; \

@@ -24,3 +24,5 @@ fxc_top_14,2026-12-20,fxc_top,24650a3,sign-off,78.3,0,4.5,0,0,3745.9,make signof
 fxc_top_15,2026-12-20,fxc_top,274cc7b,ECO,,,,0,,,clock tree fixed in place through the repair after it; re-run from the tree on the build of fxc_top_14; flat block skew 61.4 ps at SS (was 107.6); no sign-off run
 fxc_tile_09,2026-12-20,fxc_tile,334ef59,sign-off,41.1,0,8.6,0,0,3041.6,make signoff RECORD=1 from a clean checkout; same figures as fxc_tile_08; SIGNOFF PASS (25 passed)
 fxc_top_16,2026-12-20,fxc_top,334ef59,sign-off,67.5,0,8.1,0,0,3838.9,make signoff RECORD=1 from a clean checkout (90 min); SIGNOFF PASS (28 passed); all own checks pass; flat block skew 55.7 ps at SS; IR 1.51% of 2%
+fxc_top_17,2026-12-20,fxc_top,187691b,ECO,,,,0,,3838.9,two layouts from one netlist at 1a9f3d1 wrote the same database at every stage; the shared hooks (187691b) moved nothing at either level; 24650a3 rebuilt gives 3745.9 um2 as fxc_top_14: the repair after the tree was taken back with the tree held
+fxc_top_18,2026-12-20,fxc_top,6e6da8f,sign-off,79.1,0,5.1,0,0,3317.4,"FIFO gate per entry and row and gates placed at their flops: top own skew 18.3 ps at SS (was 50.9), block skew 29.4 ps; make signoff in the working repository: physical and timing checks pass, bench checks could not build the bench then; not a sign-off"
