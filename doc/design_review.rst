@@ -208,19 +208,21 @@ parser in reset from the first cycles of a core reset.
        script prints the mean arrival at each corner.
    * - R15
      - Two core resets of the shortest length, the second falling 14 to
-       19 or 32 to 35 ``clk`` cycles after the first rises (or a core reset
-       0 to 3 or 14 to 19 cycles after a management reset). The second
-       request is cleared by the close of the first handshake, which is
-       still high, and a stale acknowledge lets the close drop early. The
-       port reopens before the second handshake, and a late acknowledge
-       resets the management side after the core side has run, so old
-       requests and responses are replayed.
+       19 ``clk`` cycles after the first rises (or a core reset 0 to 3
+       cycles after a management reset). The second request is cleared by
+       the close of the first handshake, which is still high, before the
+       management side has seen it, and a stale acknowledge lets a new
+       close drop at once. The port stays open past the second reset's
+       closing bound, and a late acknowledge resets the management side
+       after the core side has run, so old requests and responses are
+       replayed.
      - high
-     - A core request counts only a close raised after it, and the
-       management side raises the close for a core request only once the
-       last acknowledge has fallen (RTL change after freeze, see the run
-       records).
-     - Bench run ``reset_pair``, which sweeps the spacing of two resets.
+     - The core request is held for at least 32 ``clk`` cycles after the
+       reset, and the management side raises the close for a core request
+       only once the last acknowledge has fallen (RTL change after
+       freeze, ``runs/rtl_freeze.rst``).
+     - Bench run ``reset_pair``, which sweeps the spacing of two resets
+       from 0 to 40 cycles in all four orders.
 
 
 Surviving mutant of the tile

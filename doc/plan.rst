@@ -610,17 +610,19 @@ reset. The handshake runs as follows.
 1. A core reset (``rst_a``) sets ``core_request`` in the ``clk`` domain,
    which stays set until ``close_c`` comes back. A core reset can be as
    short as one ``mgmt_clk`` cycle, which the synchronizer could miss.
-   Only a close raised after the request counts: if ``close_c`` is still
-   1 from an earlier handshake, the request waits until it has been 0.
+   The request is also held for at least 32 ``clk`` cycles after the
+   reset, so that the management side sees it even when the reset falls
+   late in an earlier handshake, whose close is still high.
 2. ``request_m`` is the synchronized management reset OR ``core_request``
    synchronized into ``mgmt_clk``.
 3. While ``request_m``, ``close_m`` or ``ack_m`` is 1, the port is closed,
    with ``pkt_in_ready`` and ``pkt_out_valid`` held at 0.
 4. ``request_m`` sets ``close_m``, which stays set until ``ack_m`` has been
    1 for one ``mgmt_clk`` cycle. A management reset holds ``close_m`` for
-   as long as it lasts. A core request sets it only while ``ack_m`` is 0
-   and does not hold it, so a request that arrives late in a handshake
-   waits for that one to finish and then gets one of its own. ``close_m`` is synchronized to ``clk`` as
+   as long as it lasts. A core request sets it only while ``ack_m`` is 0,
+   because an acknowledge still high from an earlier handshake would let
+   the new close drop at once. A request that arrives while ``close_m`` is
+   still 1 holds it, and so takes over that handshake. ``close_m`` is synchronized to ``clk`` as
    ``close_c``, which holds the core side of both FIFOs in reset. The
    parser is held in reset by ``close_c`` or ``core_request``. ``ack_c`` is
    a register of ``close_c``, synchronized back to ``mgmt_clk`` as
@@ -851,7 +853,7 @@ The top segments are inserted in layout, after a first placement, in
 front of the ``scan_out`` ports. Each one takes its input from the last
 tile chain's ``scan_out`` pin and drives the ``scan_out`` port, so the
 tile pins keep the nets of the RTL and only the drivers of the
-``scan_out`` ports change. The 4,610 ``clk`` flops of the top are shared
+``scan_out`` ports change. The 4,611 ``clk`` flops of the top are shared
 out in runs of 288 or 289, by their place round the tile array, and each
 run starts near its tile pin and ends as near to its port on the south
 edge as the run allows. Chain 16 runs from ``scan_in[16]`` through all
@@ -1059,11 +1061,11 @@ added or removed to move a count.
      - ``fxc_tile_05``
    * - top-level cells
      - 15,000
-     - 10,431 (4,913 flops, 64 clock gates)
-     - ``fxc_top_06``
+     - 10,379 (4,915 flops, 256 clock gates)
+     - ``fxc_top_19``
    * - block cells
      - about 315,000
-     - about 241,400 (12 × 19,249 + 10,431)
+     - about 241,400 (12 × 19,249 + 10,379)
      -
    * - tile outline
      - 105 × 52.5 µm

@@ -29,18 +29,26 @@ module fxc_packet_port (
   input  logic [15:0] response_data
 );
 
-  // Core reset request, held until a close comes back that was raised after
-  // the request. A core reset can be as short as four clk cycles, which
-  // mgmt_clk could miss. A close still high from an earlier handshake does
-  // not count, so the request waits until the close has been low.
-  logic core_request_q;
-  logic close_low_q;
-  logic close_c;
-  logic ack_c_q;
+  // Core reset request, held until the close arrives, and for at least 32
+  // cycles after the reset. A core reset can be as short as four clk
+  // cycles, which mgmt_clk could miss. A reset that falls late in an
+  // earlier handshake would also find that close still high, and the
+  // management side must see the request before the close drops.
+  logic       core_request_q;
+  logic [4:0] request_age_q;
+  logic       close_c;
+  logic       ack_c_q;
 
   always_ff @(posedge clk) begin
-    core_request_q <= core_rst | (core_request_q & ~(close_c & close_low_q));
-    close_low_q <= ~close_c | (core_request_q & close_low_q);
+    if (core_rst) begin
+      request_age_q <= '0;
+    end else if (request_age_q != '1) begin
+      request_age_q <= request_age_q + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    core_request_q <= core_rst | (core_request_q & ~(close_c & (request_age_q == '1)));
   end
 
   // Management side of the handshake
@@ -69,10 +77,10 @@ module fxc_packet_port (
   // The close is held until the acknowledge has reset the management side for
   // one mgmt_clk cycle. The zeroed pointers then cross into clk well before
   // the core side is released. A core request raises the close only once the
-  // last acknowledge has fallen, and does not hold it, so a request that
-  // arrives late in a handshake gets a whole handshake of its own.
+  // last acknowledge has fallen, since an acknowledge still high from an
+  // earlier handshake would let the new close drop at once.
   always_ff @(posedge mgmt_clk) begin
-    close_m_q <= ~mgmt_rst_n_sync | (core_request_m & ~ack_m) | (close_m_q & ~ack_seen_m_q);
+    close_m_q <= ~mgmt_rst_n_sync | (core_request_m & (close_m_q | ~ack_m)) | (close_m_q & ~ack_seen_m_q);
     ack_seen_m_q <= ack_m;
   end
 

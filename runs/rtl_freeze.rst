@@ -57,15 +57,17 @@ Changes after freeze
        branches by up to 40 ps.
 
    * - (packet port)
-     - A core reset request counts only a close raised after it, and the
-       management side raises the close for a core request only once the
-       last acknowledge has fallen.
+     - A core reset request is held for at least 32 ``clk`` cycles after
+       the reset, and the management side raises the close for a core
+       request only once the last acknowledge has fallen.
      - A bench sweep of two shortest core resets in a row failed: with the
-       second 14 to 19 cycles after the first, the port reopened before a
-       handshake of its own, and old requests and responses were replayed
-       (design review R15).
+       second 14 to 19 cycles after the first, the port stayed open past
+       the second reset's bound, and old requests and responses were
+       replayed (design review R15). A first fix, 3167605, held the
+       request for a close raised after it, but left the four-state
+       reset check with an unknown port, and was replaced.
 
 Neither outline moved. The first change sits in the top's parser and adds
 one state. The second adds 192 clock gates (183 cells) to the top and
-leaves its function unchanged. The third adds one register to the packet
-port.
+leaves its function unchanged. The third adds a five-bit counter to the
+packet port.
