@@ -62,7 +62,7 @@
       "+test=readback",
       "+test=overflow,underflow",
       "+test=packets",
-      "+test=core_reset",
+      "+test=core_reset,reset_pair",
       "+test=core_reset_slow",
       "+test=mgmt_reset,reset_jitter",
       "+test=reset_mid_packet,reset_pending_step"
