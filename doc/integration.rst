@@ -1,0 +1,626 @@
+=============================
+gregale-fxc integration notes
+=============================
+
+``fxc_top`` is the far-end crosstalk canceller of one port, and the chip
+places it four times, once per port. Each copy sits between its port's
+equalizer on the west and its decoder on the east, with the port's
+management processor on the packet port in the south. The north-east corner
+of each copy is left to the port's process and temperature monitor. The
+block is one hard macro with one supply, two clocks and two resets. Inside
+it, twelve copies of the hardened tile ``fxc_tile`` stand in four rows of
+three, and the top's own logic fills a west column, a south strip and the
+south part of an east column.
+
+Every figure here names the run that made it. Unless a row says otherwise,
+it comes from the last signed-off pair of runs, ``fxc_top_16`` and
+``fxc_tile_09`` (commit 334ef59). A release run will replace them, and chip
+integration must take its figures from the run it builds on.
+
+
+Outline and placement
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Item
+     - Value
+     - Run or source
+   * - Outline
+     - 428.81 × 267.84 µm (114,854 µm², 1.60:1)
+     - ``fxc_top_16``, frozen since ``fxc_top_11``
+   * - Origin
+     - south-west corner of the outline, at (0, 0)
+     - floorplan script
+   * - Orientation
+     - R0, with all twelve tiles in R0 inside it
+     - ``fxc_top_16``
+   * - Placement grid for the origin
+     - multiples of 0.432 µm in x and 2.16 µm in y
+     - floorplan rule, see ``fxc_top_07``
+   * - Keep-out
+     - x = 368.77 to 428.81 µm, y = 88.56 to 267.84 µm
+       (60.05 × 179.28 µm, two tile outlines)
+     - size from ``fxc_top_11``, position from the floorplan script
+   * - Signal layers
+     - M1 to M7
+     - layout settings
+   * - Supply layers
+     - M8 and M9 mesh over the whole outline, the keep-out included
+     - power grid script
+
+The keep-out holds no cell of the block and no metal of the block on M1 to
+M7. Only the block's M8 and M9 power straps pass over it, and seven of the
+bump sites that the IR figures assume are centred above it (three VDD and
+four VSS, see Power). Only that M8 and M9 power may pass over the
+monitor, so the monitor and its wiring must stay on M7 and below, and no
+other chip wiring may cross the keep-out. The block's own logic and
+routing border the keep-out on its west and south sides, so the monitor's
+wiring leaves through the north or east edge of the outline.
+
+The block's side pins lie on its own M4 tracks and its south pins on its M5
+tracks. They meet the chip's tracks when each copy's origin is on the grid
+above (the least common multiple of the site or row and the M5 or M4 pitch)
+and the chip's tracks start as the block's do. We met the same fault one
+level down, when the tile origins sat on the row grid alone and 1,540 tile
+pins fell between the top's M4 tracks (``fxc_top_07``).
+
+The block was signed off in R0, and every position here is for R0. A
+mirrored copy carries its pin edges, keep-out and bump sites with it.
+
+
+Pins
+====
+
+The block has 190 signal pins, each 0.2 µm deep at the outline. Samples
+enter on the west edge on M4, with each pair's twelve bits facing the row of
+its victim tiles and ``smp_valid`` between rows 1 and 2 (49 pins). The east
+edge carries the decoder interface on M4, spread from y = 2 µm to
+86.56 µm, 2 µm below the keep-out. From the bottom come
+``fdec_data``, ``fdec_valid``, ``cs_valid`` and ``cs_data`` (66 pins). The
+south edge is on M5, with ``clk`` at its middle, ``scan_en`` and ``rst_n``
+just west of it, the scan chain ends (``scan_in`` then ``scan_out``)
+further west, and the packet port with ``mgmt_clk`` and ``mgmt_rst_n`` to
+the east (75 pins). Within a vector, bit 0 is at the south end of a side
+edge and at the west end of the south edge. The supply pins are the bump
+sites on M9 (see Power). The ports themselves are described in the
+interface (Block ports).
+
+The table below is generated from the block's abstract and gives the layer
+and position of every pin.
+
+.. include:: pins.rst
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - Clock
+     - Functional
+     - Shift
+     - Feeds
+   * - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+     - the twelve tiles, the datapath, the parser, the configuration and
+       the core side of the packet FIFOs
+   * - ``mgmt_clk``
+     - 250 MHz
+     - 100 MHz
+     - the management side of the two packet FIFOs and its part of the
+       reset handshake
+
+The two clocks are asynchronous and need no relation of phase or
+frequency. Every crossing passes two-flop synchronizers (Gray-coded FIFO
+pointers and the reset handshake), and the constraints treat the clocks as
+unrelated. Both carry 25 ps of setup and 8 ps of hold uncertainty.
+Sign-off drives each clock pin from a ``BUFx2_ASAP7_75t_L``, and a weaker
+driver at the pin would make the arrivals below later.
+
+The port budgets count from the mean arrival of the clock at the block's
+registers, not from the edge at the clock pin. These are the arrivals,
+counted from the pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 12 12 18
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Run
+   * - Mean arrival of ``clk``
+     - 442.3 ps
+     - 331.0 ps
+     - 269.6 ps
+     - ``fxc_top_16``
+   * - Mean arrival of ``mgmt_clk``
+     - 107.7 ps
+     - 79.8 ps
+     - 64.4 ps
+     - ``fxc_top_16``, as given in the interface
+   * - Block skew on ``clk``, flat, all 31,334 registers
+     - 55.7 ps
+     - 50.7 ps
+     - 51.4 ps
+     - ``fxc_top_16``
+   * - Latest ``clk`` arrival at a register, flat
+     - 500.6 ps
+     -
+     -
+     - ``fxc_top_16``
+   * - Spread of the top's own ``clk`` registers, flat
+     - 50.9 ps
+     -
+     -
+     - ``fxc_top_16``
+   * - Port skew on ``clk``, registers on port paths against the mean
+     - 20.5 ps
+     -
+     -
+     - ``fxc_top_11``, bar 50 ps in the sign-off report of ``fxc_top_10``
+
+The port skew check passed in ``fxc_top_16`` (clocks, 16 of 16 items), but
+its figure is not in that run's record.
+
+The chip's clock tree must deliver ``clk`` to the equalizer's and the
+decoder's registers at the edge at our ``clk`` pin plus the mean arrival
+(442.3 ps later at SS, 331.0 ps at TT and 269.6 ps at FF), and
+``mgmt_clk`` to the management processor's registers in the same way. The
+offset has to hold at every corner, so the chip's tree to those registers
+should follow the block's insertion over corners. Any difference between
+an outside register's edge and the mean comes out of that port's outside
+budget. For setup, an outside register that launches late or captures
+early loses that much of its budget. For hold, one that launches early or
+captures late must cover the difference with minimum delay of its own,
+because every minimum delay at the ports is 0 ps.
+
+These arrivals move with every layout. The repairs after the clock tree
+gave different results at the same settings (``fxc_top_11``), so chip
+timing must take the arrivals from the release run and not from this
+table.
+
+
+Port budgets
+============
+
+An input budget is the time outside the block from the outside register's
+edge to our pin. An output budget is the time outside from our pin to the
+outside register, its setup included. Both count from the mean arrival
+above. Sign-off drives every input from a ``BUFx2_ASAP7_75t_L`` and loads
+every output with 5 fF, so the chip's drivers must be no weaker and its
+loads no heavier. In functional mode the constraints set:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 8 12 30
+
+   * - Ports
+     - Clock
+     - Dir
+     - Outside, max / min
+     - Notes
+   * - ``smp_valid``, ``smp_data``
+     - ``clk``
+     - in
+     - 450 / 0 ps
+     - from the equalizer
+   * - ``cs_valid``, ``cs_data``
+     - ``clk``
+     - out
+     - 400 / 0 ps
+     - to the adjacent decoder
+   * - ``fdec_valid``, ``fdec_data``
+     - ``clk``
+     - in
+     - 550 / 0 ps
+     - from the far side of the decoder
+   * - ``pkt_in_valid``, ``pkt_in_data``, ``pkt_out_ready``
+     - ``mgmt_clk``
+     - in
+     - 1,600 / 0 ps
+     -
+   * - ``pkt_in_ready``, ``pkt_out_valid``, ``pkt_out_data``
+     - ``mgmt_clk``
+     - out
+     - 1,600 / 0 ps
+     -
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - in, out
+     - 200 / 0 ps
+     - only to keep the paths timed, nothing moves at speed
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``mgmt_clk``
+     - in, out
+     - 200 / 0 ps
+     - as above
+   * - ``scan_en``
+     - ``clk``
+     - in
+     - 0 / 0 ps
+     - held at 0 in this mode
+   * - ``rst_n``, ``mgmt_rst_n``
+     - none
+     - in
+     - 1,000 ps inside, no hold
+     - asynchronous, each into its own synchronizer
+
+In shift mode every pin gets 3 ns outside each way (30% of the 10 ns
+period), against the mean arrival of its own clock.
+
+
+Equalizer and decoder
+=====================
+
+The sample and decision streams have no ready, so the block relies on its
+neighbours for the pairing of samples with final decisions. The rules are
+those of the interface (Sample and decision streams) and of the design plan
+(Status and freeze):
+
+- The equalizer offers all four pairs together, one 12-bit sample per pair
+  at each ``clk`` edge at which ``smp_valid`` is 1. Any valid pattern is
+  allowed, full rate or the 4-in-5 pattern of the 800 MBd line rate.
+- The decoder takes every cancelled sample. ``cs_valid`` is high for one
+  cycle per sample taken, 9 cycles after the sample (bench run
+  ``workload``, ``fxc_top_16``), and that latency is fixed.
+- The decoder returns exactly one final decision per cancelled sample, in
+  the order of the samples.
+- Each final decision comes back at most 32 symbols after the decoder took
+  its cancelled sample, which is 32 cycles at full rate. At full rate the
+  alignment FIFO keeps pairing up to a decoder latency of 52 cycles and
+  refuses its first sample from 53 (design plan, Alignment FIFO).
+- The equalizer and the decoder are reset by ``rst_n`` with the block, so
+  no decision for a sample from before a core reset reaches the block
+  after it (design review, R3).
+
+When the pairing breaks, by a sample that finds the FIFO full or a
+decision that finds it empty, the block sets a sticky status bit and stops
+adaptation in all twelve tiles until the next core reset. Cancelled samples
+keep flowing with the coefficients they had.
+
+
+Resets
+======
+
+Each domain has its own reset, and either can be used alone. The chip may
+assert and release them at any time and in any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * -
+     - ``rst_n``
+     - ``mgmt_rst_n``
+   * - Resets
+     - the datapath, coefficients (to 0), configuration (*s* = 12, freeze
+       0), all status bits, the alignment FIFO and, through the handshake,
+       the packet path
+     - the packet path through the handshake, status bits malformed and
+       illegal
+   * - Leaves alone
+     - pipeline data registers, which are ignored until valid
+     - the datapath, coefficients, configuration, status bits overflow and
+       underflow
+   * - Shortest
+     - 4 ``clk`` cycles
+     - 4 ``mgmt_clk`` cycles
+   * - During
+     - ``smp_valid`` and ``fdec_valid`` are ignored and ``cs_valid`` is 0.
+       The packet port closes (``pkt_in_ready`` and ``pkt_out_valid`` at 0).
+     - The packet port closes. The datapath runs on.
+   * - After
+     - Samples and decisions are taken again a few edges after release,
+       and the packet port reopens when the handshake has completed.
+     - The packet port reopens when the handshake has completed.
+   * - Lost
+     - samples and decisions in flight, queued requests and responses
+     - queued requests and responses
+
+No port takes a transfer while the logic behind it is in reset. The exact
+edges at which each port stops and resumes are given in the interface
+(Reset at the ports). Bench runs ``core_reset``, ``core_reset_slow`` and
+``mgmt_reset`` test each reset alone in mid-traffic, with an access in the
+first cycle that each port allows afterwards.
+
+Both clocks must run while either reset is asserted and until the packet
+port has reopened. Every flop resets synchronously behind its domain's
+two-flop synchronizer, and the handshake that closes and reopens the
+packet port crosses both domains. A core reset with ``mgmt_clk`` stopped
+cannot close and reopen the packet port, and the handshake completes only
+once ``mgmt_clk`` runs again.
+
+
+Scan
+====
+
+Every flop is on a chain, and there are 17 chains. Chains 0 to 15 run on
+``clk``. Chain *c* passes tile chains 3\ *c*, 3\ *c* + 1 and 3\ *c* + 2
+(tile chain *n* is chain *n* mod 4 of tile *n* div 4) and then a segment of
+the top's ``clk`` flops in front of ``scan_out[c]``. Chain 16 runs on
+``mgmt_clk`` and holds the ``mgmt_clk`` flops alone, so no chain crosses
+the clock domains. The full order of tile chains is in the design plan
+(Scan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 40 17 17
+
+   * - Chains
+     - Clock
+     - Contents, from ``scan_in``
+     - Flops
+     - Inverts
+   * - 0 to 15
+     - ``clk``
+     - three tile chains, then a top segment
+     - from the release run
+     - from the release run
+   * - 16
+     - ``mgmt_clk``
+     - all ``mgmt_clk`` flops
+     - from the release run
+     - from the release run
+
+The lengths of ``fxc_top_16`` were not recorded. Each tile chain holds 556
+or 557 flops (2,227 per tile, ``fxc_tile_05``). The top's 4,610 ``clk``
+registers (``fxc_top_15``) are shared among the sixteen segments by place,
+in runs of 288 or 289. The last recorded split, from ``fxc_top_06`` before
+the parser gained a register, had 288 flops per segment (289 on chain 15)
+and 304 flops on chain 16. A ``clk`` chain therefore holds about 1,960
+flops. The chain table that ``make check-scan-shift`` traces from the
+release netlist gives the length and the inversion of each chain.
+
+In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Every clock
+gate is then open through its test-enable pin and every flop takes its
+scan input. The constraints give every pin 3 ns outside each way, and the
+scan shift check passed through all 17 chains on the final netlists
+(``fxc_top_16``). The chip's test controller must:
+
+- shift at 100 MHz or slower on both clocks, which may come from one source
+  or two,
+- change ``scan_en`` only while both clocks are stopped, and let it settle
+  for one shift period before the next edge, because both sign-off modes
+  hold ``scan_en`` constant and no transition of it is timed,
+- hold ``scan_en`` at 0 in functional mode,
+- shift chain 16 with padding, since it is far shorter than the others,
+- capture with ``scan_en`` at 0 no faster than the functional clocks. A
+  capture is timed only as functional mode, and paths between the two
+  clocks are synchronized and not timed, so patterns must not rely on a
+  capture across them.
+
+
+Power
+=====
+
+The block has one supply (VDD and VSS). Its static drop was computed with
+the supply entering only at the bump sites on its M9 straps. The mesh is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 12 22 40
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Positions
+   * - M9
+     - vertical
+     - 1.6 µm
+     - VDD and VSS pair every 10 µm
+     - VDD centred at x = 15.2 + 10\ *k* µm, VSS at x = 20.2 + 10\ *k* µm
+   * - M8
+     - horizontal
+     - 1.6 µm
+     - VDD and VSS pair every 10 µm
+     - across the whole outline
+
+M6 and M7 straps (0.544 µm every 5.4 µm) bring the mesh down to the
+tiles' M5 supply pins and the top's rows, outside the keep-out. The bump
+sites are fixed by the floorplan, which fails unless they match the feed
+points in ``signoff/fxc_top.toml``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 40 40
+
+   * - Net
+     - Sites
+     - x (µm)
+     - y (µm)
+   * - VDD
+     - 45
+     - 15.2 + 50\ *i*, *i* = 0 to 8
+     - 21.42 + 50\ *j*, *j* = 0 to 4
+   * - VSS
+     - 40
+     - 40.2 + 50\ *i*, *i* = 0 to 7
+     - 46.42 + 50\ *j*, *j* = 0 to 4
+
+Each site is a 16 µm pad centred on an M9 strap of its net. Sign-off
+feeds each pad at four points 4 µm apart along its strap, and nowhere
+else, so the static drop below holds for this feed only. The chip must put a
+bump of the right net at every site of every copy, measured from that
+copy's origin, or feed the straps more densely. A different bump map needs
+new feed points in ``signoff/fxc_top.toml`` and the drop computed again.
+
+The static IR limit of 3% per rail is split between the levels, since
+their drops add:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 24 18 18
+
+   * - Level
+     - Limit
+     - Measured
+     - Run
+     - Fed from
+   * - tile grid (M1 to M5)
+     - 1%
+     - 0.25%
+     - ``fxc_tile_09``
+     - its M5 supply pins
+   * - top grid (M1 to M9)
+     - 2%
+     - 1.51% (VDD)
+     - ``fxc_top_16``
+     - the bump sites above
+   * - sum
+     - 3%
+     - 1.76%
+     -
+     -
+
+The VSS drop of the top was 1.20% in ``fxc_top_10`` and is not broken out
+in the record of ``fxc_top_16``. Both levels are static, at the typical
+corner (TT, 0.70 V) and at the power of the workload below. The chip's own
+drop up to the bumps is not in them. The top's figure takes each tile as a
+block at its own power figure, so it rests on the tile's abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Power figure
+     - Value
+     - Run
+   * - block, twelve tiles included
+     - 157.2 mW
+     - ``fxc_top_16``
+   * - each tile, measured on tile 0 in the same workload
+     - 12.29 mW
+     - ``fxc_tile_09``
+
+The power is that of the final netlist with extracted parasitics at the
+typical corner, ``clk`` at 1.0 GHz and ``mgmt_clk`` at 250 MHz, with the
+activity of bench run ``workload``. That run has all four pairs at one
+symbol per cycle, adaptation on and the decoder at its bound of 32
+symbols. The other eleven tiles are taken at tile 0's figure, which makes
+their share an estimate. Glitches are not counted, and no other corner,
+temperature or traffic pattern was run. The layout flow checks the placed
+top with its own estimate (each tile at 15 mW, activity 0.2), which is not
+the figure above.
+
+
+Configuration software
+======================
+
+The packet formats, the opcodes, the status word and the outcome of
+requests that meet are specified in the interface (Packets, Status word
+and Where requests meet) and are not repeated here. The block does not
+enforce the rules below, so software must keep them.
+
+The step exponent *s* sets the step size 2\ :sup:`−s`. The integer model of
+the loop gives (design plan, The adaptation loop):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - *s*
+     - Loop
+     - Error after convergence (model)
+   * - 0 to 2
+     - diverges, coefficients at their limits
+     - 64 dB
+   * - 3
+     - converges
+     - 17 dB, 11 dB above the noise
+   * - 4
+     - converges
+     - 8.5 dB
+   * - 5 and up
+     - converges, excess error under 1 dB
+     - 7.1 dB at 5 to 6.3 dB at 8
+
+- Never set *s* below 3. The parser accepts every *s* from 0 to 15 and
+  flags none of them.
+- Prefer *s* of 5 or more. The reset value 12 is safe but slow, with a time
+  constant of about 25,000 symbols per tap. At *s* = 8 the residual
+  crosstalk fell by 34.6 dB over ten windows of 1,000 cycles (bench run
+  ``convergence``, ``fxc_top_16``).
+- Write the configuration again after every core reset. A core reset
+  returns every tile to *s* = 12, freeze 0 and zero coefficients, and the
+  configuration registers cannot be read back, so software keeps its own
+  copy. STEP and FREEZE have no response, and one sent around a core reset
+  can be lost without a trace.
+- Read coefficients with the tile frozen when the exact value matters.
+  READ_COEF returns the value after some accumulate edge. For an exact
+  value, send FREEZE, then READ_STATUS, and send READ_COEF once the status
+  response has arrived (interface, Where requests meet). FREEZE 0 resumes
+  adaptation.
+- Start a response at every word with bit 15 set, drop a response whose
+  words stop before the next header, and discard the words that arrive
+  from the start of a reset until the port reopens (interface, Reset at
+  the ports).
+- Read status bit 4 (frozen by pairing) now and then. Once it is set,
+  adaptation stays stopped in all tiles, and only a core reset restarts it.
+
+
+Known limits and open items
+===========================
+
+Both levels passed sign-off, and ``signoff/pending`` is empty after
+``fxc_top_16`` and ``fxc_tile_09``. What remains open are targets of our
+own and things that the checks cannot see. The next release run will
+refresh this list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 40 18
+
+   * - Item
+     - Meaning for the chip
+     - Run
+   * - The top's own ``clk`` registers spread 50.9 ps at SS against our
+       target of 35 ps, mostly in the alignment FIFO, whose entries each
+       sit behind one clock gate.
+     - None at the ports. Block skew (100 ps) and sign-off's port skew
+       are met.
+     - ``fxc_top_16``
+   * - Mutant survivor in the packet port. ``port_open`` stuck at 1 in the
+       request FIFO's write enable allows an extra write as the port
+       closes, which the reset handshake wipes before the core side leaves
+       reset, so no bench run can see it.
+     - None seen at the ports, since the extra word never reaches the
+       parser. The bench cannot tell this logic from a faulty copy.
+     - ``fxc_top_16``
+   * - In the tile, a lost reset of the update product's valid bit is not
+       seen with a reset of the specified 4 cycles.
+     - None while ``rst_n`` lasts at least its specified 4 cycles.
+     - ``fxc_top_16``
+   * - Inputs of a tile that carry one signal (the chains' sign bits) can
+       switch together, which moves hold on those pins by up to 26.6 ps at
+       SS. The tile's timing views cannot show it. A third flat run
+       checks that no met path is missed.
+     - Chip timing that uses the tile's views instead of the flat netlist
+       will not see it.
+     - ``fxc_top_16``
+   * - The parser accepts a step exponent below 3, at which the loop
+       diverges.
+     - Software must keep the rule (Configuration software).
+     -
+   * - The top's DRC deck runs on a sample of windows (233 of the die's
+       1,161 in ``fxc_top_12``). The record of ``fxc_top_16`` does not give
+       its count.
+     - The chip's DRC over the merged GDS covers the rest.
+     - ``fxc_top_12``
+   * - Power and IR drop were run at the typical corner on one workload
+       only.
+     - The chip's power budget needs its own margin for other corners and
+       traffic.
+     - ``fxc_top_16``
+   * - The scan chain lengths and inversions of ``fxc_top_16`` were not
+       recorded.
+     - Take them from the release run (Scan).
+     -
