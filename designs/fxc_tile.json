@@ -38,7 +38,6 @@
       "rtl/fxc_parser.sv",
       "rtl/fxc_top.sv",
       "model/fxc_model.sv",
-      "tb/fxc_sync_jitter.sv",
       "tb/fxc_tb.sv"
     ],
     "inc": [],
@@ -54,7 +53,7 @@
       "+test=packets",
       "+test=core_reset,reset_pair",
       "+test=core_reset_slow",
-      "+test=mgmt_reset,reset_jitter",
+      "+test=mgmt_reset",
       "+test=reset_mid_packet,reset_pending_step"
     ]
   },

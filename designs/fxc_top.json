@@ -48,7 +48,6 @@
     "top": "fxc_tb",
     "files": [
       "model/fxc_model.sv",
-      "tb/fxc_sync_jitter.sv",
       "tb/fxc_tb.sv"
     ],
     "inc": [],
@@ -64,7 +63,7 @@
       "+test=packets",
       "+test=core_reset,reset_pair",
       "+test=core_reset_slow",
-      "+test=mgmt_reset,reset_jitter",
+      "+test=mgmt_reset",
       "+test=reset_mid_packet,reset_pending_step"
     ]
   },

@@ -1,4 +1,4 @@
-# Checks across the hierarchy (flat timing, flat clock, scan shift, four-state reset) and timing reports
+# Checks across the hierarchy (flat timing, flat clock, scan shift, four-state reset), the synchronizer jitter run, and timing reports
 
 include tools/checks.mk
 
@@ -78,7 +78,8 @@ check_each = status=0; for target in $(1); do $(MAKE) --no-print-directory $$tar
 # refuses the doctored copy.
 check-hierarchy:
 	@$(call check_each,check-flat-timing check-flat-timing-bad check-flat-joint-bad check-flat-clock check-tile-hop-bad \
-		check-top-skew-bad check-scan-shift check-scan-shift-bad check-x-reset check-x-reset-bad)
+		check-top-skew-bad check-scan-shift check-scan-shift-bad check-x-reset check-x-reset-bad check-sync-jitter \
+		check-sync-jitter-bad)
 
 # Placed top
 $(CHECK_TOP_PLACE)/fxc_top.v $(CHECK_TOP_PLACE)/fxc_top_tree.v $(CHECK_TOP_PLACE)/fxc_top_tree.spef &: \

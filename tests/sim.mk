@@ -4,12 +4,12 @@ SIM_DIR    := build/sim
 SIM_TOP    := fxc_tb
 SIM_PERIOD := 1
 SIM_TESTS  := workload line_rate config small_step,convergence saturation readback \
-              overflow,underflow packets core_reset,reset_pair core_reset_slow mgmt_reset,reset_jitter \
+              overflow,underflow packets core_reset,reset_pair core_reset_slow mgmt_reset \
               reset_mid_packet,reset_pending_step
 
 # Package first, then the rest of the RTL, the model and the bench
 SIM_RTL    := $(wildcard rtl/fxc_pkg.sv) $(filter-out rtl/fxc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SIM_BENCH  := model/fxc_model.sv tb/fxc_sync_jitter.sv tb/fxc_tb.sv
+SIM_BENCH  := model/fxc_model.sv tb/fxc_tb.sv
 
 # The clock gate wrapper instantiates a kit cell, whose model is read
 # from the installed platform and never copied here
@@ -51,3 +51,53 @@ $(SIM_VDIR)/$(SIM_TOP): $(SIM_FILES)
 
 sim: $(SIM_VDIR)/$(SIM_TOP)
 	$(call sim_run_tests,$(SIM_VDIR)/$(SIM_TOP),$(SIM_DIR)/logs)
+
+# Synchronizer jitter
+# A model bound into every synchronizer holds a changed output for one more
+# edge at random, as a real two-flop synchronizer may. The bench that
+# sign-off runs must not reach inside the design, so this bench is built
+# apart. Run reset_jitter must pass on the RTL, and must fail on a copy of
+# the packet port whose request FIFO takes words while the port is closed.
+SIM_JITTER_DIR   := $(SIM_DIR)/jitter
+SIM_JITTER_SEEDS := 0 1 2 3 4
+SIM_JITTER_CASE  := rtl/fxc_packet_port.sv
+
+.PHONY: check-sync-jitter check-sync-jitter-bad
+
+# $(1) folder, $(2) RTL files
+define sim_jitter_build
+	@mkdir -p $(1)
+	@TMPDIR=/tmp $(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FXC_SYNC_JITTER \
+	  --top $(SIM_TOP) -Mdir $(1)/verilator -o $(SIM_TOP) $(2) model/fxc_model.sv tb/fxc_sync_jitter.sv tb/fxc_tb.sv \
+	  $(SIM_CELLS) > $(1)/verilator.log 2>&1 || { tail -20 $(1)/verilator.log; echo "FAIL  the jitter bench does not build"; exit 1; }
+endef
+
+# Prints one line a seed and the number of seeds that failed, to $(2)
+# $(1) folder
+define sim_jitter_runs
+	failed=0; \
+	for seed in $(SIM_JITTER_SEEDS); do \
+	  $(1)/verilator/$(SIM_TOP) +test=reset_jitter +seed=$$seed +period_ns=$(SIM_PERIOD) > $(1)/seed$$seed.log 2>&1; \
+	  if [ $$? -eq 0 ] && grep -q '^BENCH PASS' $(1)/seed$$seed.log && ! grep -q 'BENCH FAIL' $(1)/seed$$seed.log; then \
+	    echo "pass  seed $$seed: $$(grep -h 'synchronizer changes held' $(1)/seed$$seed.log)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "fail  seed $$seed: $$(grep -h -m1 ERROR $(1)/seed$$seed.log)"; \
+	  fi; \
+	done
+endef
+
+check-sync-jitter: $(SIM_FILES)
+	$(call sim_jitter_build,$(SIM_JITTER_DIR)/rtl,$(SIM_RTL))
+	@$(call sim_jitter_runs,$(SIM_JITTER_DIR)/rtl); \
+	if [ $$failed -ne 0 ]; then echo "FAIL  reset_jitter failed on $$failed seeds of the RTL"; exit 1; fi; \
+	echo "PASS  reset_jitter passed on every seed of the RTL"
+
+check-sync-jitter-bad: $(SIM_FILES)
+	@mkdir -p $(SIM_JITTER_DIR)/bad
+	@sed -f tests/cases/port_open_stuck.sed $(SIM_JITTER_CASE) > $(SIM_JITTER_DIR)/bad/$(notdir $(SIM_JITTER_CASE))
+	@! cmp -s $(SIM_JITTER_CASE) $(SIM_JITTER_DIR)/bad/$(notdir $(SIM_JITTER_CASE)) \
+		|| { echo "The doctored copy of $(SIM_JITTER_CASE) is unchanged."; exit 1; }
+	$(call sim_jitter_build,$(SIM_JITTER_DIR)/bad,$(filter-out $(SIM_JITTER_CASE),$(SIM_RTL)) $(SIM_JITTER_DIR)/bad/$(notdir $(SIM_JITTER_CASE)))
+	@$(call sim_jitter_runs,$(SIM_JITTER_DIR)/bad); \
+	if [ $$failed -eq 0 ]; then echo "reset_jitter passed a request FIFO that takes words while the port is closed."; exit 1; fi; \
+	echo "reset_jitter refused a request FIFO that takes words while the port is closed, on $$failed seeds, as it should."
