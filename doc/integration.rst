@@ -182,10 +182,9 @@ early loses that much of its budget. For hold, one that launches early or
 captures late must cover the difference with minimum delay of its own,
 because every minimum delay at the ports is 0 ps.
 
-These arrivals move with every layout. The repairs after the clock tree
-gave different results at the same settings (``fxc_top_11``), so chip
-timing must take the arrivals from the release run and not from this
-table.
+These arrivals move with every new layout of the block, so chip timing
+must take them from the release it builds on. The same inputs give the
+same layout (``fxc_top_17``).
 
 
 Port budgets
@@ -329,7 +328,13 @@ No port takes a transfer while the logic behind it is in reset. The exact
 edges at which each port stops and resumes are given in the interface
 (Reset at the ports). Bench runs ``core_reset``, ``core_reset_slow`` and
 ``mgmt_reset`` test each reset alone in mid-traffic, with an access in the
-first cycle that each port allows afterwards.
+first cycle that each port allows afterwards, and ``reset_pair`` applies
+two resets 0 to 40 cycles apart in all four orders. A core reset holds
+its request to close the port for at least 32 ``clk`` cycles after it
+ends, so the port reopens about 55 ``clk`` cycles after a shortest core
+reset ends. A reset that begins just as an earlier handshake completes
+can see the port reopen for a few ``mgmt_clk`` cycles before it closes
+again, which the interface allows; words taken then are flushed.
 
 Both clocks must run while either reset is asserted and until the packet
 port has reopened. Every flop resets synchronously behind its domain's
