@@ -13,9 +13,9 @@ three, and the top's own logic fills a west column, a south strip and the
 south part of an east column.
 
 Every figure here names the run that made it. Unless a row says otherwise,
-it comes from the last signed-off pair of runs, ``fxc_top_16`` and
-``fxc_tile_09`` (commit 334ef59). A release run will replace them, and chip
-integration must take its figures from the run it builds on.
+it comes from the release 1.0 run, ``fxc_top_19`` and ``fxc_tile_10``
+(commit f67dd74), and chip integration must take its figures from the
+release it builds on.
 
 
 Outline and placement
@@ -30,22 +30,22 @@ Outline and placement
      - Run or source
    * - Outline
      - 428.81 × 267.84 µm (114,854 µm², 1.60:1)
-     - ``fxc_top_16``, frozen since ``fxc_top_11``
+     - ``fxc_top_19``, frozen since ``fxc_top_11``
    * - Origin
      - south-west corner of the outline, at (0, 0)
      - floorplan script
    * - Orientation
      - R0, with all twelve tiles in R0 inside it
-     - ``fxc_top_16``
+     - ``fxc_top_19``
    * - Placement grid for the origin
      - multiples of 0.432 µm in x and 2.16 µm in y
      - floorplan rule, see ``fxc_top_07``
    * - Keep-out
      - x = 368.77 to 428.81 µm, y = 88.56 to 267.84 µm
        (60.05 × 179.28 µm, two tile outlines)
-     - size from ``fxc_top_11``, position from the floorplan script
+     - ``fxc_top_19``, checked on the routed DEF and GDS
    * - Signal layers
-     - M1 to M7
+     - M2 to M7 (M1 inside the cells only)
      - layout settings
    * - Supply layers
      - M8 and M9 mesh over the whole outline, the keep-out included
@@ -137,42 +137,44 @@ counted from the pin:
      - FF
      - Run
    * - Mean arrival of ``clk``
-     - 442.3 ps
-     - 331.0 ps
-     - 269.6 ps
-     - ``fxc_top_16``
+     - 340.2 ps
+     - 258.6 ps
+     - 212.7 ps
+     - ``fxc_top_19``
    * - Mean arrival of ``mgmt_clk``
-     - 107.7 ps
-     - 79.8 ps
-     - 64.4 ps
-     - ``fxc_top_16``, as given in the interface
-   * - Block skew on ``clk``, flat, all 31,334 registers
-     - 55.7 ps
-     - 50.7 ps
-     - 51.4 ps
-     - ``fxc_top_16``
+     - 100.7 ps
+     - 74.4 ps
+     - 60.1 ps
+     - ``fxc_top_19``
+   * - Block skew on ``clk``, flat, all 31,339 registers
+     - 20.3 ps
+     - 17.6 ps
+     - 20.9 ps
+     - ``fxc_top_19``
    * - Latest ``clk`` arrival at a register, flat
-     - 500.6 ps
-     -
-     -
-     - ``fxc_top_16``
+     - 376.6 ps
+     - 285.3 ps
+     - 236.9 ps
+     - ``fxc_top_19``
    * - Spread of the top's own ``clk`` registers, flat
-     - 50.9 ps
-     -
-     -
-     - ``fxc_top_16``
+     - 17.7 ps
+     - 12.1 ps
+     - 13.8 ps
+     - ``fxc_top_19``
+   * - Largest difference in mean arrival between neighbouring tiles, flat
+     - 8.2 ps
+     - 6.6 ps
+     - 6.7 ps
+     - ``fxc_top_19``
    * - Port skew on ``clk``, registers on port paths against the mean
-     - 20.5 ps
+     - 6.8 ps
      -
      -
-     - ``fxc_top_11``, bar 50 ps in the sign-off report of ``fxc_top_10``
-
-The port skew check passed in ``fxc_top_16`` (clocks, 16 of 16 items), but
-its figure is not in that run's record.
+     - ``fxc_top_19``, sign-off's bar 50 ps
 
 The chip's clock tree must deliver ``clk`` to the equalizer's and the
 decoder's registers at the edge at our ``clk`` pin plus the mean arrival
-(442.3 ps later at SS, 331.0 ps at TT and 269.6 ps at FF), and
+(340.2 ps later at SS, 258.6 ps at TT and 212.7 ps at FF), and
 ``mgmt_clk`` to the management processor's registers in the same way. The
 offset has to hold at every corner, so the chip's tree to those registers
 should follow the block's insertion over corners. Any difference between
@@ -269,7 +271,7 @@ those of the interface (Sample and decision streams) and of the design plan
   allowed, full rate or the 4-in-5 pattern of the 800 MBd line rate.
 - The decoder takes every cancelled sample. ``cs_valid`` is high for one
   cycle per sample taken, 9 cycles after the sample (bench run
-  ``workload``, ``fxc_top_16``), and that latency is fixed.
+  ``workload``, ``fxc_top_19``), and that latency is fixed.
 - The decoder returns exactly one final decision per cancelled sample, in
   the order of the samples.
 - Each final decision comes back at most 32 symbols after the decoder took
@@ -367,28 +369,26 @@ the clock domains. The full order of tile chains is in the design plan
    * - 0 to 15
      - ``clk``
      - three tile chains, then a top segment
-     - from the release run
-     - from the release run
+     - 1,958 to 1,960
+     - chains 1, 5, 9, 10, 11, 14 and 15
    * - 16
      - ``mgmt_clk``
      - all ``mgmt_clk`` flops
-     - from the release run
-     - from the release run
+     - 304
+     - no
 
-The lengths of ``fxc_top_16`` were not recorded. Each tile chain holds 556
-or 557 flops (2,227 per tile, ``fxc_tile_05``). The top's 4,610 ``clk``
-registers (``fxc_top_15``) are shared among the sixteen segments by place,
-in runs of 288 or 289. The last recorded split, from ``fxc_top_06`` before
-the parser gained a register, had 288 flops per segment (289 on chain 15)
-and 304 flops on chain 16. A ``clk`` chain therefore holds about 1,960
-flops. The chain table that ``make check-scan-shift`` traces from the
-release netlist gives the length and the inversion of each chain.
+Each tile chain holds 556 or 557 flops (2,227 per tile), and the top's
+4,615 ``clk`` flops are shared among the sixteen segments by place, 288 or
+289 to each. An inverting chain gives the complement of the pattern shifted
+in. The chain table that ``make check-scan-shift`` traces from the final
+netlists (``fxc_top_19``) gives the length and inversion of each chain and
+the tile chains it passes.
 
 In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Every clock
 gate is then open through its test-enable pin and every flop takes its
 scan input. The constraints give every pin 3 ns outside each way, and the
 scan shift check passed through all 17 chains on the final netlists
-(``fxc_top_16``). The chip's test controller must:
+(``fxc_top_19``). The chip's test controller must:
 
 - shift at 100 MHz or slower on both clocks, which may come from one source
   or two,
@@ -473,21 +473,20 @@ their drops add:
    * - tile grid (M1 to M5)
      - 1%
      - 0.25%
-     - ``fxc_tile_09``
+     - ``fxc_tile_10``
      - its M5 supply pins
    * - top grid (M1 to M9)
      - 2%
-     - 1.51% (VDD)
-     - ``fxc_top_16``
+     - 1.50% (VDD), 1.19% (VSS)
+     - ``fxc_top_19``
      - the bump sites above
    * - sum
      - 3%
-     - 1.76%
+     - 1.75%
      -
      -
 
-The VSS drop of the top was 1.20% in ``fxc_top_10`` and is not broken out
-in the record of ``fxc_top_16``. Both levels are static, at the typical
+Both levels are static, at the typical
 corner (TT, 0.70 V) and at the power of the workload below. The chip's own
 drop up to the bumps is not in them. The top's figure takes each tile as a
 block at its own power figure, so it rests on the tile's abstract.
@@ -500,11 +499,11 @@ block at its own power figure, so it rests on the tile's abstract.
      - Value
      - Run
    * - block, twelve tiles included
-     - 157.2 mW
-     - ``fxc_top_16``
+     - 157.0 mW
+     - ``fxc_top_19``
    * - each tile, measured on tile 0 in the same workload
-     - 12.29 mW
-     - ``fxc_tile_09``
+     - 12.23 mW
+     - ``fxc_tile_10``
 
 The power is that of the final netlist with extracted parasitics at the
 typical corner, ``clk`` at 1.0 GHz and ``mgmt_clk`` at 250 MHz, with the
@@ -553,7 +552,7 @@ the loop gives (design plan, The adaptation loop):
 - Prefer *s* of 5 or more. The reset value 12 is safe but slow, with a time
   constant of about 25,000 symbols per tap. At *s* = 8 the residual
   crosstalk fell by 34.6 dB over ten windows of 1,000 cycles (bench run
-  ``convergence``, ``fxc_top_16``).
+  ``convergence``, ``fxc_top_19``).
 - Write the configuration again after every core reset. A core reset
   returns every tile to *s* = 12, freeze 0 and zero coefficients, and the
   configuration registers cannot be read back, so software keeps its own
@@ -575,10 +574,9 @@ the loop gives (design plan, The adaptation loop):
 Known limits and open items
 ===========================
 
-Both levels passed sign-off, and ``signoff/pending`` is empty after
-``fxc_top_16`` and ``fxc_tile_09``. What remains open are targets of our
-own and things that the checks cannot see. The next release run will
-refresh this list.
+Both levels passed sign-off in the release run, and ``signoff/pending`` is
+empty. What remains open are things that the checks cannot see or that no
+test within the bench's budget reaches.
 
 .. list-table::
    :header-rows: 1
@@ -587,45 +585,53 @@ refresh this list.
    * - Item
      - Meaning for the chip
      - Run
-   * - The top's own ``clk`` registers spread 50.9 ps at SS against our
-       target of 35 ps, mostly in the alignment FIFO, whose entries each
-       sit behind one clock gate.
-     - None at the ports. Block skew (100 ps) and sign-off's port skew
-       are met.
-     - ``fxc_top_16``
-   * - Mutant survivor in the packet port. ``port_open`` stuck at 1 in the
-       request FIFO's write enable allows an extra write as the port
-       closes, which the reset handshake wipes before the core side leaves
-       reset, so no bench run can see it.
-     - None seen at the ports, since the extra word never reaches the
-       parser. The bench cannot tell this logic from a faulty copy.
-     - ``fxc_top_16``
-   * - In the tile, a lost reset of the update product's valid bit is not
-       seen with a reset of the specified 4 cycles.
-     - None while ``rst_n`` lasts at least its specified 4 cycles.
-     - ``fxc_top_16``
+   * - Mutant survivor in the packet port: ``port_open`` stuck at 1 in the
+       request FIFO's write enable. Our synchronizer jitter run
+       (``make check-sync-jitter``) catches it on a copy of the RTL, but
+       sign-off's mutant runs use a flattened netlist that the jitter model
+       cannot reach.
+     - None. The RTL passes the jitter run, and the survivor only means
+       that sign-off's bench cannot tell this logic from a faulty copy.
+     - ``fxc_top_19``
+   * - Mutant survivor in the packet port: the 32-cycle request counter
+       wraps instead of stopping. The request is then cleared up to 31
+       cycles later.
+     - The port reopens up to 31 ``clk`` cycles later after a core reset,
+       which no bound in the interface excludes.
+     - ``fxc_top_19``
+   * - In the tile, a lost reset of the update product's valid bit, and
+       bit 1 of tap 0's accumulator stuck at 0.
+     - The first changes nothing under any reset the interface allows
+       (design review). The second moves a coefficient by less than its
+       last bit, which the loop corrects.
+     - ``fxc_tile_10``
    * - Inputs of a tile that carry one signal (the chains' sign bits) can
        switch together, which moves hold on those pins by up to 26.6 ps at
        SS. The tile's timing views cannot show it. A third flat run
        checks that no met path is missed.
      - Chip timing that uses the tile's views instead of the flat netlist
        will not see it.
-     - ``fxc_top_16``
+     - ``fxc_top_19``
    * - The parser accepts a step exponent below 3, at which the loop
        diverges.
      - Software must keep the rule (Configuration software).
      -
    * - The top's DRC deck runs on a sample of windows (233 of the die's
-       1,161 in ``fxc_top_12``). The record of ``fxc_top_16`` does not give
-       its count.
+       1,161).
      - The chip's DRC over the merged GDS covers the rest.
-     - ``fxc_top_12``
+     - ``fxc_top_19``
    * - Power and IR drop were run at the typical corner on one workload
        only.
      - The chip's power budget needs its own margin for other corners and
        traffic.
-     - ``fxc_top_16``
-   * - The scan chain lengths and inversions of ``fxc_top_16`` were not
-       recorded.
-     - Take them from the release run (Scan).
-     -
+     - ``fxc_top_19``
+   * - The top's M1 and M2 supply rails and their vias reach up to 23 nm
+       past the north edge of the outline, and the block's abstract ends
+       its obstructions there.
+     - Only a block abutting the north edge would see it.
+     - ``fxc_top_19``
+   * - The SDCs of the hand-off source the sign-off command's port budget
+       procedures by their absolute path.
+     - Chip timing must read them where that command is installed, or
+       replace the budget lines with fixed delays from the table above.
+     - ``fxc_top_19``

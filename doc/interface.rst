@@ -182,8 +182,9 @@ block's own registers, not from the edge at the ``clk`` pin. The chip's
 clock tree must deliver the edge to the equalizer's, the decoder's and the
 management processor's registers at that arrival, within their own skew.
 Every register on a port path is within 5% of the period of the mean
-(50 ps for ``clk``), which sign-off checks as port skew. Sign-off and the flat clock script give the mean at each corner.
-On the layout of run fxc_top_16 it is:
+(50 ps for ``clk``), which sign-off checks as port skew. Sign-off and the
+flat clock script give the mean at each corner. On the layout of run
+fxc_top_19 (release 1.0) it is:
 
 .. list-table::
    :header-rows: 1
@@ -193,13 +194,13 @@ On the layout of run fxc_top_16 it is:
      - TT
      - FF
    * - ``clk``
-     - 442.3 ps
-     - 331.0 ps
-     - 269.6 ps
+     - 340.2 ps
+     - 258.6 ps
+     - 212.7 ps
    * - ``mgmt_clk``
-     - 107.7 ps
-     - 79.8 ps
-     - 64.4 ps
+     - 100.7 ps
+     - 74.4 ps
+     - 60.1 ps
 
 A new layout moves these figures, so chip integration must take them
 from the release it builds on.

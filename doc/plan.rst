@@ -853,7 +853,7 @@ The top segments are inserted in layout, after a first placement, in
 front of the ``scan_out`` ports. Each one takes its input from the last
 tile chain's ``scan_out`` pin and drives the ``scan_out`` port, so the
 tile pins keep the nets of the RTL and only the drivers of the
-``scan_out`` ports change. The 4,611 ``clk`` flops of the top are shared
+``scan_out`` ports change. The 4,615 ``clk`` flops of the top are shared
 out in runs of 288 or 289, by their place round the tile array, and each
 run starts near its tile pin and ends as near to its port on the south
 edge as the run allows. Chain 16 runs from ``scan_in[16]`` through all
@@ -1061,11 +1061,11 @@ added or removed to move a count.
      - ``fxc_tile_05``
    * - top-level cells
      - 15,000
-     - 10,379 (4,915 flops, 256 clock gates)
+     - 10,387 (4,919 flops, 256 clock gates)
      - ``fxc_top_19``
    * - block cells
      - about 315,000
-     - about 241,400 (12 × 19,249 + 10,379)
+     - about 241,400 (12 × 19,249 + 10,387)
      -
    * - tile outline
      - 105 × 52.5 µm

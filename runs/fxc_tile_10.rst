@@ -1,7 +1,7 @@
 fxc_tile_10: the tile in the release 1.0 run
 ============================================
 
-The tile's part of the release run (``fxc_top_19``, commit b93f5ee, one
+The tile's part of the release run (``fxc_top_19``, commit f67dd74, one
 ``make signoff RECORD=1`` from a clean checkout). The tile's RTL and flow
 are those of ``fxc_tile_09``, and the layout came out the same: the final
 DEF, netlist and SPEF are byte for byte those of the tile built in the

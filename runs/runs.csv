@@ -26,3 +26,5 @@ fxc_tile_09,2026-12-20,fxc_tile,334ef59,sign-off,41.1,0,8.6,0,0,3041.6,make sign
 fxc_top_16,2026-12-20,fxc_top,334ef59,sign-off,67.5,0,8.1,0,0,3838.9,make signoff RECORD=1 from a clean checkout (90 min); SIGNOFF PASS (28 passed); all own checks pass; flat block skew 55.7 ps at SS; IR 1.51% of 2%
 fxc_top_17,2026-12-20,fxc_top,187691b,ECO,,,,0,,3838.9,two layouts from one netlist at 1a9f3d1 wrote the same database at every stage; the shared hooks (187691b) moved nothing at either level; 24650a3 rebuilt gives 3745.9 um2 as fxc_top_14: the repair after the tree was taken back with the tree held
 fxc_top_18,2026-12-20,fxc_top,6e6da8f,sign-off,79.1,0,5.1,0,0,3317.4,"FIFO gate per entry and row and gates placed at their flops: top own skew 18.3 ps at SS (was 50.9), block skew 29.4 ps; make signoff in the working repository: physical and timing checks pass, bench checks could not build the bench then; not a sign-off"
+fxc_tile_10,2026-12-20,fxc_tile,f67dd74,sign-off,41.1,0,8.6,0,0,3041.6,"release 1.0: make signoff RECORD=1 from a clean checkout; SIGNOFF PASS (26 passed, die area goal included); same layout as fxc_tile_09"
+fxc_top_19,2026-12-20,fxc_top,f67dd74,sign-off,82.0,0,1.9,0,0,3472.8,"release 1.0: make signoff RECORD=1 from a clean checkout (102 min), 9 of 9 steps pass; SIGNOFF PASS (28 passed, goals included); top skew 17.7 ps, block skew 20.3 ps at SS; hand-off built and read back"

@@ -12,7 +12,7 @@ fxc_tile,excepted_endpoints,0
 fxc_tile,exceptions,2
 fxc_tile,hold_slack_ns,0.008642
 fxc_tile,period_ns,1
-fxc_tile,power_mw,12.29
+fxc_tile,power_mw,12.2334
 fxc_tile,setup_slack_ns,0.04106
 fxc_tile,synth_cells,19249
 fxc_tile,timed_endpoints,9140
@@ -23,16 +23,16 @@ fxc_top,bench_residual_db_first,24.9
 fxc_top,bench_residual_db_last,-9.7
 fxc_top,bench_symbols_per_kcycle,1000
 fxc_top,bench_update_latency_cycles,16
-fxc_top,cell_area_um2,3838.9
+fxc_top,cell_area_um2,3472.77
 fxc_top,core_area_um2,114622
 fxc_top,die_area_um2,114854
 fxc_top,excepted_endpoints,276
 fxc_top,exceptions,15
-fxc_top,hold_slack_ns,0.008143
+fxc_top,hold_slack_ns,0.001871
 fxc_top,max_delays_ns,15
 fxc_top,period_ns,1
-fxc_top,power_mw,157.246
-fxc_top,setup_slack_ns,0.067497
-fxc_top,synth_cells,10182
-fxc_top,timed_endpoints,22064
-fxc_top,wire_length_um,355614
+fxc_top,power_mw,156.961
+fxc_top,setup_slack_ns,0.081967
+fxc_top,synth_cells,10387
+fxc_top,timed_endpoints,22468
+fxc_top,wire_length_um,330652
