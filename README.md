@@ -88,7 +88,7 @@ Closed for this release:
 
 Open:
 
-- Three mutant survivors stay in sign-off's count, within its bars. At the
+- Four mutant survivors stay in sign-off's count, within its bars. At the
   top, `port_open` stuck at 1 in the request FIFO's write enable: our
   synchronizer jitter run (`make check-sync-jitter`) catches it on a copy
   of the RTL, but sign-off refuses a bench bound inside the design and
