@@ -54,7 +54,7 @@ parasitics.
 | Block clock skew, flat, SS / TT / FF | at most 100 ps | 20.3 / 17.6 / 20.9 ps | `fxc_top_19` |
 | Top's own register skew, flat, SS / TT / FF | our target 35 ps | 17.7 / 12.1 / 13.8 ps | `fxc_top_19` |
 | Mean clock arrival, tile to tile hop, flat, SS / TT / FF | at most 35 ps (tile budgets) | 8.2 / 6.6 / 6.7 ps | `fxc_top_19` |
-| Tile view against flat timing, every boundary path | within 25 ps | at most +22.1 ps (setup, inputs, SS); every corner, check and direction in the record | `fxc_top_19` |
+| Tile view against flat timing, largest difference, setup inputs / setup outputs / hold inputs / hold outputs | within 25 ps | SS +22.1 / +16.5 / +16.2 / +16.2 ps, TT +15.2 / +12.3 / +12.0 / +12.0 ps, FF +11.6 / +9.7 / +9.5 / +9.5 ps | `fxc_top_19` |
 | Channels between tiles, routed | at most 10 um | 8.2 to 8.6 um | `fxc_top_19` |
 | Keep-out, routed | about two tile outlines, no cells or M1 to M7 | 60.05 x 179.28 um, two tile outlines; no cell, wire, via, fill or pin on M1 to M7 in the final DEF and GDS | `fxc_top_19` |
 | SLVT share of cells, routed: tile, top, block | at most 32% | 14.1%, 5.6%, 13.6% | `fxc_tile_10`, `fxc_top_19` |
