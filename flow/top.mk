@@ -151,7 +151,7 @@ top-floorplan: $(TOP_STAMPS)/floorplan
 		bumps = tomllib.load(open(sys.argv[1], "rb"))["power"]["sources"]; \
 		listed = tomllib.load(open(sys.argv[2], "rb")).get("power", {}).get("sources"); \
 		sys.exit(0 if bumps == listed else sys.argv[2] + " does not list the bumps of this floorplan")' \
-		$(TOP_BUILD)/floorplan/bumps.toml $(TOP_PROJECT_DIR)/signoff/fxc_top.toml
+		$(TOP_BUILD)/floorplan/bumps.toml $(TOP_PROJECT_DIR)/signoff/fxc_top.shared.toml
 
 # Setup is repaired once more after detailed placement, because the
 # placer's own repairs leave long chains of small buffers on the paths that
