@@ -223,6 +223,19 @@ parser in reset from the first cycles of a core reset.
        freeze, ``runs/rtl_freeze.rst``).
      - Bench run ``reset_pair``, which sweeps the spacing of two resets
        from 0 to 40 cycles in all four orders.
+   * - R16
+     - Release 1.0 takes a STEP with *s* of 0 to 2, to one tile or to all
+       tiles, and leaves the bound of the plan (*s* of 3 or more) to
+       software. One such request makes the loop of every tile it
+       addresses diverge until the coefficients sit at their limits, and
+       the processor gets no sign of it.
+     - medium
+     - Release 1.1 changes the parser by ECO. The request is illegal, no
+       step changes, no response is sent and status bit illegal sets.
+     - Bench run ``step_range`` (``make check-eco-bench``, sign-off run
+       ``fxc_top_eco_01``), with *s* = 0, 1 and 2 to one tile and to all
+       tiles in traffic, then *s* = 3 and 15 taken.
+       ``make check-eco-bench-1.0`` shows the run failing on release 1.0.
 
 
 Surviving mutant of the tile

@@ -320,7 +320,8 @@ rows and columns).
    * - 1
      - STEP
      - [3:0] *s*
-     - sets the step exponent of the tile, or of all tiles for tile 15
+     - sets the step exponent of the tile, or of all tiles for tile 15,
+       to *s* of 3 to 15
      - none
    * - 2
      - FREEZE
@@ -367,9 +368,16 @@ Errors
 ------
 
 A request is illegal when its opcode is 0, 6 or 7, its tile number is 12
-to 14, it is a READ_COEF to tile 15, or it is a READ_COEF of a tap at or
-above ``TAPS`` (24). It has no action and no response, and it sets status
-bit illegal.
+to 14, it is a STEP with *s* of 0, 1 or 2, it is a READ_COEF to tile 15, or
+it is a READ_COEF of a tap at or above ``TAPS`` (24). It has no action and
+no response, and it sets status bit illegal. A refused STEP leaves the step
+exponent of every tile as it was, for one tile and for tile 15 alike.
+
+The adaptation loop diverges for *s* below 3 (plan, The adaptation loop),
+so the parser refuses those exponents. Release 1.0 took every *s* from 0 to
+15 and left the bound to software. For example, ``9B01 0002`` (STEP *s* = 2
+to tile 11) is illegal, while ``9B01 7FF3`` sets *s* = 3, because operand
+bits 14:4 are ignored.
 
 A word that breaks the framing is malformed. An argument word where a
 header is expected is dropped. A header where an argument is expected

@@ -210,10 +210,11 @@ the last tenth of each run:
 So *s* must be at least 3, and 5 or more keeps the excess error under
 1 dB. The reset value 12 converges 16 times slower than 8, with a time
 constant of about 2\ :sup:`s + 9` / 85 symbols for each tap (25,000
-symbols at *s* = 12). The parser accepts every *s* from 0 to 15, but
-the processor must not set an *s* below 3, since the loop then diverges.
-Bench run ``convergence`` shows the residual crosstalk falling at
-*s* = 8 on the RTL.
+symbols at *s* = 12). The parser enforces the bound. A STEP with *s* of 0
+to 2 is illegal and changes no tile (interface, Errors), so every tile
+runs with *s* from 3 to 15. Bench run ``convergence`` shows the residual
+crosstalk falling at *s* = 8 on the RTL, and bench run ``step_range`` shows
+exponents 0 to 2 refused in traffic.
 
 
 Tiles, rows and columns

@@ -43,6 +43,10 @@ CHECK_TILE_VIEWS := $(BUILD)/fxc_tile/views
 # placed top instead, with parasitics estimated from the placement and a
 # stand-in clock tree, until the routed top exists.
 CHECK_TOP ?= final
+# The release 1.1 ECO top is checked with its own final files and sign-off
+# run in place of these.
+CHECK_TOP_FINAL ?= $(BUILD)/fxc_top/final
+CHECK_TOP_SIGNOFF ?= fxc_top
 CHECK_TOP_PLACE := $(CHECKS)/top_place
 
 ifeq ($(CHECK_TOP),place)
@@ -51,10 +55,10 @@ CHECK_TOP_TIMED := $(CHECK_TOP_PLACE)/fxc_top_tree.v
 check_top_spef = $(CHECK_TOP_PLACE)/fxc_top_tree.spef
 CHECK_TOP_INPUTS := $(CHECK_TOP_NETLIST) $(CHECK_TOP_TIMED)
 else
-CHECK_TOP_NETLIST := $(BUILD)/fxc_top/final/fxc_top.v
+CHECK_TOP_NETLIST := $(CHECK_TOP_FINAL)/fxc_top.v
 CHECK_TOP_TIMED := $(CHECK_TOP_NETLIST)
-check_top_spef = $(firstword $(wildcard $(BUILD)/signoff/fxc_top/parasitics/$(CHECK_SPEF_$(1)).spef) \
-	$(BUILD)/fxc_top/final/fxc_top.spef)
+check_top_spef = $(firstword $(wildcard $(BUILD)/signoff/$(CHECK_TOP_SIGNOFF)/parasitics/$(CHECK_SPEF_$(1)).spef) \
+	$(CHECK_TOP_FINAL)/fxc_top.spef)
 CHECK_TOP_INPUTS :=
 endif
 
