@@ -1,0 +1,279 @@
+#!/usr/bin/env python3
+"""Windows of the die that sign-off's sampled DRC ran on, read from the clips in its out folders."""
+
+import argparse
+import json
+import math
+import re
+import sys
+from concurrent.futures import ProcessPoolExecutor
+from pathlib import Path
+
+import klayout.db as db
+
+WINDOW_UM = 10.0
+
+# Each clip holds every shape that touches its window grown by 0.6 um, and
+# shapes that cross the window are kept whole, so the window is found as the
+# one that the clip's shapes touch, not from the clip's bounding box.
+HALO_UM = 0.6
+
+# A clip is placed when at most a fifth of its shapes miss the window's grown
+# box, and every other window is missed by a quarter of them and by twice as
+# many. A clip often holds one stray cell away from its window, which weighs
+# heavily in the sparse clips over the top's keep-out. Beside the keep-out
+# the next window can share well over half of a clip.
+MISS_MOST = 0.2
+MISS_OTHERS = 0.25
+
+# Clips stick out of the die by at most a wire end
+DIE_SLACK_UM = 1.0
+
+COUNT_NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
+
+
+class Refused(Exception):
+    pass
+
+
+def die_from_def(path):
+    """Design name and die box in microns, from the DEF's header."""
+    name = units = die = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.replace("(", " ").replace(")", " ").split()
+            if words[:1] == ["DESIGN"]:
+                name = words[1]
+            elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            elif words[:1] == ["DIEAREA"]:
+                points = [int(word) for word in words[1:] if word.lstrip("-").isdigit()]
+                xs, ys = points[0::2], points[1::2]
+                die = (min(xs), min(ys), max(xs), max(ys))
+            elif words[:1] == ["COMPONENTS"]:
+                break
+    if name is None or units is None or die is None:
+        raise Refused(f"no design name, units or die area in {path}")
+    return name, tuple(value / units for value in die)
+
+
+class Grid:
+    """The die cut into equal windows of at most 10 um a side, numbered from the south-west corner."""
+
+    def __init__(self, die):
+        self.die = die
+        width, height = die[2] - die[0], die[3] - die[1]
+        self.columns = math.ceil(width / WINDOW_UM - 1e-9)
+        self.rows = math.ceil(height / WINDOW_UM - 1e-9)
+        self.pitch = (width / self.columns, height / self.rows)
+
+    def __len__(self):
+        return self.columns * self.rows
+
+    def box(self, column, row):
+        x0 = self.die[0] + column * self.pitch[0]
+        y0 = self.die[1] + row * self.pitch[1]
+        return (x0, y0, x0 + self.pitch[0], y0 + self.pitch[1])
+
+    def cell_of(self, x, y):
+        column = int((x - self.die[0]) / self.pitch[0])
+        row = int((y - self.die[1]) / self.pitch[1])
+        return min(max(column, 0), self.columns - 1), min(max(row, 0), self.rows - 1)
+
+    def all(self):
+        return [(column, row) for row in range(self.rows) for column in range(self.columns)]
+
+
+def place(path, design, die):
+    """Grid window of one clip, or Refused with the reason."""
+    grid = Grid(die)
+    layout = db.Layout()
+    try:
+        layout.read(str(path))
+    except RuntimeError as error:
+        raise Refused(f"{path.name}: unreadable ({error})")
+    tops = layout.top_cells()
+    if len(tops) != 1 or tops[0].name != design:
+        raise Refused(f"{path.name}: top cell {[cell.name for cell in tops]}, not {design}")
+    top = tops[0]
+
+    # Shapes by layer, as drawn
+    layers = [index for index in layout.layer_indexes() if not top.bbox_per_layer(index).empty()]
+    total = sum(db.Region(top.begin_shapes_rec(index)).count() for index in layers)
+    if total == 0:
+        raise Refused(f"{path.name}: no shapes")
+
+    extent = top.dbbox()
+    slack = DIE_SLACK_UM
+    if (extent.left < die[0] - slack or extent.bottom < die[1] - slack
+            or extent.right > die[2] + slack or extent.top > die[3] + slack):
+        raise Refused(f"{path.name}: shapes reach {extent}, outside the die {die}")
+
+    # First guess
+    # The busiest layer whose shapes lie within a few windows gives the spot.
+    # Layers with wires that run on across the die are no guide.
+    compact = []
+    for index in layers:
+        box = top.dbbox_per_layer(index)
+        if box.width() <= 3 * grid.pitch[0] and box.height() <= 3 * grid.pitch[1]:
+            compact.append((db.Region(top.begin_shapes_rec(index)).count(), box))
+    if not compact:
+        raise Refused(f"{path.name}: every layer runs over more than three windows")
+    centre = max(compact, key=lambda item: item[0])[1].center()
+    guess = grid.cell_of(centre.x, centre.y)
+
+    # Misses of the windows around the guess
+    scores = []
+    for column in range(guess[0] - 2, guess[0] + 3):
+        for row in range(guess[1] - 2, guess[1] + 3):
+            if not (0 <= column < grid.columns and 0 <= row < grid.rows):
+                continue
+            x0, y0, x1, y1 = grid.box(column, row)
+            grown = db.DBox(x0 - HALO_UM, y0 - HALO_UM, x1 + HALO_UM, y1 + HALO_UM)
+            touching = sum(db.Region(top.begin_shapes_rec_touching(index, grown)).count() for index in layers)
+            misses = total - touching
+            scores.append((misses, (column, row)))
+    scores.sort()
+    best_misses, best = scores[0]
+    others = scores[1][0] if len(scores) > 1 else total
+    if best_misses > MISS_MOST * total or others < max(MISS_OTHERS * total, 2 * best_misses):
+        raise Refused(f"{path.name}: fits no single window ({best_misses} of {total} shapes miss window {best}, "
+                      f"{others} miss the next best)")
+    return best, best_misses, others, total
+
+
+def clip_folder(folder):
+    """The folder that holds the window clips of an out folder, or the folder itself."""
+    folder = Path(folder)
+    return folder / "drc" if (folder / "drc").is_dir() else folder
+
+
+def window_number(path):
+    return int(re.fullmatch(r"window(\d+)\.gds", path.name).group(1))
+
+
+def run_counts(folder):
+    """Windows drawn and windows in the die, from the note of the run's report, if it has one."""
+    report = Path(folder) / "report.json"
+    if not report.is_file():
+        return None, "no report.json"
+    drc = json.loads(report.read_text()).get("checks", {}).get("drc")
+    if not drc:
+        return None, "no drc in report.json"
+    items = " ".join(f"{item['name']} {item['status']}" for item in drc.get("items", []))
+    status = f"drc {drc.get('status')} ({items})"
+    for note in drc.get("notes", []):
+        found = COUNT_NOTE.search(note)
+        if found:
+            return (int(found.group(1)), int(found.group(2))), status
+    return None, status
+
+
+def fmt_window(grid, window):
+    x0, y0, x1, y1 = grid.box(*window)
+    return f"({window[0]:2d},{window[1]:2d})  {x0:8.3f} {y0:8.3f} {x1:8.3f} {y1:8.3f}"
+
+
+def coverage_map(grid, marked):
+    """One line per row of windows, north at the top, with the symbol of the first set that holds each window."""
+    lines = []
+    for row in reversed(range(grid.rows)):
+        marks = []
+        for column in range(grid.columns):
+            marks.append(next((symbol for symbol, windows in marked if (column, row) in windows), "."))
+        lines.append(f"  {row:3d}  {''.join(marks)}")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="the level's final DEF, for its die")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--full", action="store_true", help="fail unless the runs together drew every window")
+    parser.add_argument("runs", nargs="+", metavar="[NAME=]FOLDER", help="sign-off out folders")
+    args = parser.parse_args()
+
+    try:
+        design, die = die_from_def(args.def_file)
+    except (OSError, Refused) as error:
+        print(f"FAIL  {error}")
+        return 1
+    grid = Grid(die)
+    print(f"{design}: die ({die[0]:.3f}, {die[1]:.3f}) to ({die[2]:.3f}, {die[3]:.3f}) um, "
+          f"{grid.columns} x {grid.rows} = {len(grid)} windows of {grid.pitch[0]:.4f} x {grid.pitch[1]:.4f} um")
+    print("Windows are (column, row) from the south-west corner and boxes x0 y0 x1 y1 in um. The last column")
+    print(f"counts a clip's shapes that miss its window grown by {HALO_UM} um, that miss the next best, and in all.")
+
+    # Clips of each run
+    failed = False
+    runs = []
+    with ProcessPoolExecutor(max_workers=args.jobs) as pool:
+        for argument in args.runs:
+            name, _, folder = argument.rpartition("=")
+            name = name or folder
+            clips = sorted(clip_folder(folder).glob("window*.gds"), key=window_number)
+            if not clips:
+                print(f"FAIL  {name}: no window*.gds in {clip_folder(folder)}")
+                failed = True
+                continue
+            counts, status = run_counts(folder)
+            futures = [pool.submit(place, clip, design, die) for clip in clips]
+            windows = {}
+            fits = {}
+            for clip, future in zip(clips, futures):
+                try:
+                    window, misses, others, total = future.result()
+                except Refused as error:
+                    print(f"FAIL  {name}: {error}")
+                    failed = True
+                    continue
+                if window in windows:
+                    print(f"FAIL  {name}: {clip.name} and {windows[window]} both fall on window {window}")
+                    failed = True
+                windows[window] = clip.name
+                fits[window] = f"{misses}/{others}/{total}"
+            if counts is None:
+                print(f"FAIL  {name}: no window count in the drc notes of report.json ({status})")
+                failed = True
+            elif counts != (len(clips), len(grid)):
+                print(f"FAIL  {name}: report.json counts {counts[0]} of {counts[1]} windows, "
+                      f"the folder has {len(clips)} clips and the die {len(grid)} windows")
+                failed = True
+            runs.append((name, set(windows)))
+            print()
+            print(f"{name}: {len(windows)} windows drawn; {status}")
+            for window in sorted(windows, key=lambda item: (item[1], item[0])):
+                print(f"  {windows[window]:<14} {fmt_window(grid, window)}  {fits[window]}")
+            print("\n".join(coverage_map(grid, [("x", set(windows))])))
+
+    # Union and gaps
+    union = set().union(*(windows for _, windows in runs)) if runs else set()
+    missing = [window for window in grid.all() if window not in union]
+    symbols = "123456789abcdefghijklmnopqrstuvwxyz"[:len(runs)]
+    print()
+    print(f"union of {len(runs)} {'run' if len(runs) == 1 else 'runs'}: {len(union)} of {len(grid)} windows drawn")
+    earlier = set()
+    for symbol, (name, windows) in zip(symbols, runs):
+        print(f"  {symbol}  {name}: {len(windows)} drawn, {len(windows - earlier)} not drawn by an earlier run")
+        earlier |= windows
+    print("map, north at the top (the first run that drew each window, '.' for none):")
+    print("\n".join(coverage_map(grid, [(symbol, windows) for symbol, (_, windows) in zip(symbols, runs)])))
+    print(f"never drawn: {len(missing)} windows")
+    for window in missing:
+        print(f"  {fmt_window(grid, window)}")
+
+    if failed:
+        print("FAIL  drc windows: a folder could not be read in full, see above")
+        return 1
+    if args.full and missing:
+        print(f"FAIL  drc windows: {len(missing)} of {len(grid)} windows of {design} never drawn")
+        return 1
+    clips = sum(len(windows) for _, windows in runs)
+    plural = "run" if len(runs) == 1 else "runs"
+    print(f"PASS  drc windows: {clips} clips placed, {len(union)} of {len(grid)} windows of {design} drawn "
+          f"by {len(runs)} {plural}, {len(missing)} never drawn")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
