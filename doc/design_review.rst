@@ -285,3 +285,82 @@ synchronizer's first flop settles late as ``rst_n`` falls, and the tile's
 the bench gives four edges. A test could only reach the mutant with a
 reset shorter than the interface allows, so none is written, and the
 mutant stays on this list as a survivor.
+
+
+Surviving mutants of the top
+============================
+
+A draw of sign-off's mutant check with seed 1 on release 1.0 leaves three
+survivors in the top. None of them can be told from the design at the
+ports under any sequence that the interface allows, so we argue them here
+and write no test. Every bench run passes with each of them, and we put
+each one into a copy of the RTL by hand to check the argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Mutant
+     - Why no bench run catches it
+   * - ``CLK`` of the clock gate of alignment FIFO entry 41, row 2
+       (``u_align_fifo.g_entry[41].g_row[2].u_gate``), inverted
+     - The gate's latch then opens while ``clk`` is high, and the gated
+       clock rises at the falling edge. The entry's enable comes from
+       ``port_valid_q``, ``write_pointer_q`` and ``count_q`` and its data
+       from ``port_data_q``, which all change at rising edges only, so
+       ``row_q`` takes the same word half a cycle before the write edge W
+       and agrees with the design from W on. Only a read at W itself can
+       differ. ``head_q`` loads ``storage[read_pointer_q]`` at every edge,
+       and the read pointer is on the entry being written only when the
+       FIFO is empty or full. A full FIFO refuses the write. An empty one
+       uses ``head_q`` only when a pop reaches it at W, and that pop
+       underflows, so the symbol carries undefined data and adaptation
+       stops from W + 4, well before its accumulates at W + 10 to W + 12.
+       The final decision of a sample taken at E pops its entry at
+       E + 12 + D or later, at least 11 edges after the write at E + 1.
+       In shift mode the gate is open at every edge, but the FIFO holds
+       no defined word after shift mode until a core reset has passed and
+       each entry has been written again. We drove the FIFO alone as the
+       top drives it, against a copy with the mutant. With each pop 12 to
+       60 cycles behind its write, the valid words of row 2 agree over
+       20,000 cycles, and with stray pops they differ only after an
+       underflow.
+   * - Reset of ``distribution_valid_q`` in row 3, column 0 of the final
+       decision input dropped (``rst_b_east`` stuck at 0 as its reset
+       condition)
+     - This chain brings the final decision strobe to tile 9 in two
+       stages. Let R1 be the first edge at which the final decision input
+       takes ``rst_b_east`` as 1. At R1 ``port_valid_q`` loads 0, and in
+       the mutant stage 0 takes the strobe that ``port_valid_q`` held
+       while stage 1 takes stage 0. At R2 stage 1 takes that strobe, and
+       at R3 it loads 0, so the chain agrees with the design from R3 on.
+       The tile's ``rst`` is ``rst_b_row``, which loads at the same edges
+       as ``rst_b_east``, and the tile registers it once more, so
+       ``rst_q`` is 1 from R2 until one edge after the final decision
+       input leaves reset. The strobes that stage 1 shows at R2 and R3
+       are read under reset, where the final line and the update delay's
+       valid bits clear whatever the strobe. Two edges of
+       ``rst_b_east`` are enough, and the shortest ``rst_n`` of four
+       cycles gives four, because the synchronizer and the two reset
+       registers only delay it. A chain of 2 + *j* stages in column *j*
+       needs 2 + *j* edges, so column 2 needs all four. We keep the reset
+       in every chain because a synchronizer that settles late can
+       shorten the internal reset to three edges. On a copy of the RTL
+       with the mutant, a one-cycle ``rst_n`` in the bench leaves a stale
+       decision in tile 9 and ``cs_data`` differs from the model, while
+       resets of two, three and four cycles pass.
+   * - ``opcode == OP_READ_COEF`` stuck at 1 where ``rdbk_tap_q`` loads
+       in the parser
+     - The mutant loads ``rdbk_tap_q`` from ``argument_q`` in the EXECUTE
+       of every legal request. ``rdbk_tap_q`` drives only the tiles'
+       ``rdbk_tap`` pins, where ``tap_q`` takes it and ``rdbk_coef`` loads
+       from ``tap_q``. ``rdbk_coef`` reaches only ``selected_coef``, which
+       the parser takes into ``response_word_q`` when ``wait_count_q``
+       reaches 2 in READ_WAIT. READ_WAIT follows only the EXECUTE of a
+       legal READ_COEF, which loads its own tap into ``rdbk_tap_q`` at
+       edge X in the design and the mutant alike. ``tap_q`` loads it at
+       X + 1, ``rdbk_coef`` at X + 2 and ``response_word_q`` at X + 3.
+       ``request_ready`` is 0 from EXECUTE until the last response word
+       is written, so no other request executes in between. The extra
+       loads only move the readback multiplexers while nothing reads
+       them.
