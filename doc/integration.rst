@@ -258,6 +258,77 @@ In shift mode every pin gets 3 ns outside each way (30% of the 10 ns
 period), against the mean arrival of its own clock.
 
 
+Constraint files
+================
+
+The hand-off holds one SDC for each level and mode
+(``fxc_tile/fxc_tile_func.sdc``, ``fxc_tile/fxc_tile_shift.sdc``,
+``fxc_top/fxc_top_func.sdc`` and ``fxc_top/fxc_top_shift.sdc``), in ps and
+fF. Each one stands alone: it sources no file, and the project's own
+constraint files are written into it.
+
+In the project's SDCs every budget takes its clock from a procedure of the
+sign-off command. Once the clock tree is built, that procedure names the
+register whose clock arrival is nearest the mean at every corner, and the
+budget counts from that register's clock pin (``-reference_pin``). Before
+the tree it names the clock alone. ``make handoff`` reads the project's SDC
+in the timer on the handed-off netlist, tile views and parasitics, at SS, TT
+and FF in one session, and writes the register that the procedure picked
+into the hand-off SDC, with the mean arrivals in a comment above it. The
+budget lines are left as they are. In the top's functional SDC, for example:
+
+.. code-block:: tcl
+
+   set core [list -clock clk -reference_pin [get_pins {u_final_input.g_victim[1].delay_u_q[30]$_DFF_P_/CLK}]]
+   set_input_delay {*}$core -max 450 $sample_inputs
+
+With propagated clocks a budget then counts from that register's clock
+arrival, so the chip's own tree up to our ``clk`` pin is included. With
+ideal clocks the reference pin adds nothing, as in the project's SDC before
+the tree. A timer that does not take ``-reference_pin`` must add the mean
+arrival of the clock (Clocks) to every budget, corner by corner.
+
+Sign-off times each corner in a session of its own and picks the nearest
+register at each corner, where the hand-off names one register for all
+three. On the layouts of ``fxc_top_19`` and ``fxc_tile_10`` every reference
+register was within 0.15 ps of the mean at all three corners (each SDC's
+comment gives its own figure), so the budgets differ from sign-off's by
+less than 0.2 ps.
+
+Two checks hold the hand-off SDCs to the project's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Check
+     - Sessions
+     - Passes when
+   * - ``make handoff``
+     - the project's SDC, then the hand-off SDC, each in a session of its
+       own at SS, TT and FF, with propagated clocks and the hand-off's
+       parasitics
+     - the constraints as the timer holds them (``write_sdc``) and the
+       worst setup and hold slack at every port and corner are identical
+   * - ``make check-handoff``
+     - the hand-off SDC in a copy of the folder, with every file read
+       confined to the copy, and the project's SDC in a session of its
+       own, both at SS with ideal clocks
+     - no read leaves the copy or misses a file, and every port delay,
+       every other constraint and the worst slack at every port are those
+       of the project's SDC
+
+While the hand-off SDC is read, ``source``, ``open``, ``cd`` and the
+``read_`` commands refuse a path outside the copy or a file that does not
+exist, and ``exec``, ``load`` and ``package require`` of a package not yet
+loaded are refused outright. Both checks are seen to fail:
+``make check-handoff-sdc-bad`` gives the read-back a copy whose top
+functional SDC sources a missing file, and ``make check-handoff-budget-bad``
+gives the first check a tile SDC whose budgets count from the clock pin.
+On the layouts above both checks passed for all four SDCs, and each bad case
+was refused.
+
+
 Equalizer and decoder
 =====================
 
@@ -432,7 +503,7 @@ the supply entering only at the bump sites on its M9 straps. The mesh is:
 M6 and M7 straps (0.544 µm every 5.4 µm) bring the mesh down to the
 tiles' M5 supply pins and the top's rows, outside the keep-out. The bump
 sites are fixed by the floorplan, which fails unless they match the feed
-points in ``signoff/fxc_top.toml``:
+points in ``signoff/fxc_top.shared.toml``:
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +527,7 @@ feeds each pad at four points 4 µm apart along its strap, and nowhere
 else, so the static drop below holds for this feed only. The chip must put a
 bump of the right net at every site of every copy, measured from that
 copy's origin, or feed the straps more densely. A different bump map needs
-new feed points in ``signoff/fxc_top.toml`` and the drop computed again.
+new feed points in ``signoff/fxc_top.shared.toml`` and the drop computed again.
 
 The static IR limit of 3% per rail is split between the levels, since
 their drops add:
@@ -524,8 +595,9 @@ requests that meet are specified in the interface (Packets, Status word
 and Where requests meet) and are not repeated here. The block does not
 enforce the rules below, so software must keep them.
 
-The step exponent *s* sets the step size 2\ :sup:`−s`. The integer model of
-the loop gives (design plan, The adaptation loop):
+The step exponent *s* sets the step size 2\ :sup:`−s`. The block refuses
+*s* of 0 to 2 as illegal requests, so software chooses from 3 to 15. The
+integer model of the loop gives (design plan, The adaptation loop):
 
 .. list-table::
    :header-rows: 1
@@ -547,8 +619,6 @@ the loop gives (design plan, The adaptation loop):
      - converges, excess error under 1 dB
      - 7.1 dB at 5 to 6.3 dB at 8
 
-- Never set *s* below 3. The parser accepts every *s* from 0 to 15 and
-  flags none of them.
 - Prefer *s* of 5 or more. The reset value 12 is safe but slow, with a time
   constant of about 25,000 symbols per tap. At *s* = 8 the residual
   crosstalk fell by 34.6 dB over ten windows of 1,000 cycles (bench run
@@ -612,10 +682,6 @@ test within the bench's budget reaches.
      - Chip timing that uses the tile's views instead of the flat netlist
        will not see it.
      - ``fxc_top_19``
-   * - The parser accepts a step exponent below 3, at which the loop
-       diverges.
-     - Software must keep the rule (Configuration software).
-     -
    * - The top's DRC deck runs on a sample of windows (233 of the die's
        1,161).
      - The chip's DRC over the merged GDS covers the rest.
@@ -630,8 +696,9 @@ test within the bench's budget reaches.
        its obstructions there.
      - Only a block abutting the north edge would see it.
      - ``fxc_top_19``
-   * - The SDCs of the hand-off source the sign-off command's port budget
-       procedures by their absolute path.
-     - Chip timing must read them where that command is installed, or
-       replace the budget lines with fixed delays from the table above.
+   * - The hand-off SDCs name one reference register for each clock at all
+       three corners, where sign-off picks the nearest at each corner
+       (Constraint files).
+     - The budgets differ from sign-off's by less than 0.2 ps. A timer
+       without ``-reference_pin`` needs the mean arrivals added by hand.
      - ``fxc_top_19``

@@ -1,4 +1,4 @@
-"""Read-back of the hand-off folder: files, manifest, GDS, SPEF, netlists and SDC files."""
+"""Read-back of the hand-off folder: files, manifest, GDS, SPEF and netlists (the timer reads the SDC files)."""
 
 import argparse
 import hashlib
@@ -155,14 +155,6 @@ def check_netlist(path, level):
     report(ok, level, "netlist", detail)
 
 
-def check_sdc(path, level):
-    sources = re.findall(r"^\s*source\s+(\S+)", open(path).read(), re.M)
-    unreadable = [source for source in sources if not (os.path.isabs(source) and os.path.exists(source))]
-    report(not unreadable, level, "SDC", f"{os.path.basename(path)}: "
-           + (f"sources {', '.join(unreadable)}, which is not an absolute path that exists" if unreadable
-              else f"self-contained but for {', '.join(sources)}" if sources else "self-contained"))
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("handoff", help="hand-off folder")
@@ -182,8 +174,6 @@ def main():
                 check_spef(path, level)
             elif name.endswith(".v"):
                 check_netlist(path, level)
-            elif name.endswith(".sdc"):
-                check_sdc(path, level)
     return 1 if failures else 0
 
 

@@ -1,5 +1,6 @@
 # Read-back of the hand-off views in the timer: tile views under the top's
-# netlist, each level's netlist with its SDC, and the block's abstract
+# netlist, the tile's netlist, each mode's SDC against the project's, and the
+# block's abstract
 
 set failures 0
 set what $::env(CHECK_WHAT)
@@ -124,6 +125,110 @@ proc read_def_outline {path} {
   return [list $units $die $blockages]
 }
 
+# Reads confined to one folder
+# While confined, every command that reads a file refuses a path outside
+# the folder, or one that does not exist, and exec and load refuse all.
+namespace eval confined {
+  variable folder ""
+  variable commands {
+    source end open 0 load all exec all cd 0 read_sdc end read_liberty end read_verilog end read_lef end
+    read_def end read_db end read_spef end read_sdf end read_vcd end read_saif end read_upf end
+  }
+}
+
+proc confined::refuse {command path} {
+  variable folder
+  if {$path eq ""} {
+    error "refused $command: it reads no file of the folder"
+  }
+  set full [file normalize $path]
+  for {set hops 0} {$hops < 20 && ![catch {file type $full} type] && $type eq "link"} {incr hops} {
+    set full [file normalize [file join [file dirname $full] [file readlink $full]]]
+  }
+  if {[string first "$folder/" $full] != 0} {
+    error "refused $command $path: outside the hand-off folder"
+  }
+  if {![file exists $full]} {
+    error "refused $command $path: no such file in the hand-off folder"
+  }
+}
+
+proc confine {folder} {
+  set confined::folder [file normalize $folder]
+  foreach {command position} $confined::commands {
+    if {[info commands ::$command] eq ""} {
+      continue
+    }
+    rename ::$command ::confined::real_$command
+    if {$position eq "all"} {
+      set body [list error "refused $command: no program or library may be run"]
+    } else {
+      set body "::confined::refuse $command \[lindex \$args $position\]"
+    }
+    proc ::$command {args} "$body\nuplevel 1 \[list ::confined::real_$command {*}\$args\]"
+  }
+  rename ::package ::confined::real_package
+  proc ::package {args} {
+    if {[lindex $args 0] eq "require" && [catch {::confined::real_package present {*}[lrange $args 1 end]}]} {
+      error "refused package $args: it would be read from outside the hand-off folder"
+    }
+    uplevel 1 [list ::confined::real_package {*}$args]
+  }
+}
+
+proc release {} {
+  foreach command [concat [dict keys $confined::commands] package] {
+    if {[info commands ::confined::real_$command] ne ""} {
+      rename ::$command {}
+      rename ::confined::real_$command ::$command
+    }
+  }
+}
+
+# Constraints as the timer holds them, and the worst setup and hold slack
+# at every port, in $prefix.sdc and $prefix.tsv
+proc write_tables {prefix} {
+  write_sdc -no_timestamp -digits 6 $prefix.sdc
+  set rows {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set side [expr {[sta::port_direction $port] eq "input" ? "-from" : "-to"}]
+    foreach delay {max min} {
+      set worst none
+      foreach end [find_timing_paths $side $port -path_delay $delay -group_path_count 1] {
+        set slack [format %.6f [get_property $end slack]]
+        if {$worst eq "none" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      lappend rows "[get_full_name $port]\t$delay\t$worst"
+    }
+  }
+  set file [open $prefix.tsv w]
+  puts $file [join [lsort $rows] \n]
+  close $file
+}
+
+# Port delays by port, and every other constraint, of a table from
+# write_tables. Reference pins are left out, because the project's SDC
+# names none before the clock tree.
+proc read_constraints {path} {
+  set text [string map [list "\\\n" " "] [read_text $path]]
+  set delays [dict create]
+  set others {}
+  foreach line [split $text \n] {
+    regsub -all {\s+} [regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $line ""] " " line
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
+    }
+    if {[regexp {^set_(input|output)_delay .*\[get_ports \{([^\}]+)\}\]$} $line -> direction port]} {
+      dict lappend delays $port $line
+    } else {
+      lappend others $line
+    }
+  }
+  return [list $delays [lsort $others]]
+}
+
 foreach lef $::env(CHECK_LEFS) {
   need $lef
   read_lef $lef
@@ -188,6 +293,92 @@ switch $what {
     }]} {
       check "link" 1 "fxc_tile linked, [llength [get_cells *]] cells"
     }
+  }
+  project -
+  sdc {
+    # The level's netlist, and for the top the tile's views
+    set level $::env(CHECK_LEVEL)
+    set sdc $::env(CHECK_SDC)
+    need $::env(CHECK_NETLIST)
+    if {$level eq "fxc_top"} {
+      need $::env(CHECK_TILE_LEF)
+      need $::env(CHECK_TILE_LIB)
+      read_lef $::env(CHECK_TILE_LEF)
+    }
+    foreach lib $::env(CHECK_LIBS) {
+      read_liberty $lib
+    }
+    if {$level eq "fxc_top"} {
+      read_liberty $::env(CHECK_TILE_LIB)
+    }
+    read_verilog $::env(CHECK_NETLIST)
+    link_design $level
+
+    # The project's SDC sources its own files from the project's root.
+    if {$what eq "project"} {
+      cd $::env(CHECK_ROOT)
+      read_sdc $sdc
+      write_tables $::env(CHECK_TABLE)
+      exit 0
+    }
+
+    # Hand-off SDC, read from inside the copy of the folder with every read
+    # confined to it
+    need $sdc
+    set folder $::env(CHECK_COPY)
+    cd $folder
+    set read [step "SDC" [file tail $sdc] {
+      confine $folder
+      read_sdc $sdc
+    }]
+    release
+    if {!$read} {
+      exit 1
+    }
+    write_tables $::env(CHECK_TABLE)
+
+    # Against the project's SDC, read in a session of its own
+    set project $::env(CHECK_PROJECT_TABLE)
+    if {![file exists $project.sdc] || ![file exists $project.tsv]} {
+      check "SDC" 0 "[file tail $sdc]: no tables of $::env(CHECK_PROJECT_SDC) to compare with, see its session's log"
+      exit 1
+    }
+    lassign [read_constraints $project.sdc] project_delays project_others
+    lassign [read_constraints $::env(CHECK_TABLE).sdc] delays others
+    set open_ports {}
+    set changed_ports {}
+    dict for {port lines} $project_delays {
+      if {![dict exists $delays $port]} {
+        lappend open_ports $port
+      } elseif {[lsort [dict get $delays $port]] ne [lsort $lines]} {
+        lappend changed_ports $port
+      }
+    }
+    set added_ports [lmap port [dict keys $delays] {expr {[dict exists $project_delays $port] ? [continue] : $port}}]
+    set missing [lmap line $project_others {expr {$line in $others ? [continue] : $line}}]
+    set added [lmap line $others {expr {$line in $project_others ? [continue] : $line}}]
+    set slacks [split [string trim [read_text $::env(CHECK_TABLE).tsv]] \n]
+    set project_slacks [split [string trim [read_text $project.tsv]] \n]
+    set moved [lmap row $slacks {expr {$row in $project_slacks ? [continue] : [lindex [split $row \t] 0]}}]
+    set count [llength [concat {*}[dict values $delays]]]
+    set references [llength [regexp -all -inline -line {^set_(?:input|output)_delay .* -reference_pin } \
+      [read_text $::env(CHECK_TABLE).sdc]]]
+
+    set problems {}
+    if {[llength $open_ports]} {
+      lappend problems "[llength $open_ports] ports unconstrained that the project's SDC constrains, such as [lrange $open_ports 0 2]"
+    }
+    if {[llength $changed_ports] + [llength $added_ports]} {
+      lappend problems "[llength $changed_ports] ports with other delays and [llength $added_ports] with delays the project's SDC does not set, such as [lrange [concat $changed_ports $added_ports] 0 2]"
+    }
+    if {[llength $missing] + [llength $added]} {
+      lappend problems "[llength $missing] other constraints missing and [llength $added] added, such as [lindex [concat $missing $added] 0]"
+    }
+    if {[llength $moved] || [llength $slacks] != [llength $project_slacks]} {
+      lappend problems "[llength $moved] port slacks differ, such as at [lsort -unique [lrange $moved 0 2]]"
+    }
+    check "SDC" [expr {[llength $problems] == 0}] [expr {[llength $problems] ? "[file tail $sdc] against $::env(CHECK_PROJECT_SDC): [join $problems {; }]" \
+      : "[file tail $sdc] read alone in a copy of the folder: as $::env(CHECK_PROJECT_SDC), $count delays on [dict size $delays] ports ($references from a register pin), [llength $others] other constraints, and [llength $slacks] port slacks at SS"}]
   }
   block {
     # Block abstract against the netlist's ports and the final layout
@@ -344,15 +535,6 @@ switch $what {
 
     set supply_layers [lsort [dict keys $supply_shapes]]
     check "supply layers" [expr {"M8" in $supply_layers && "M9" in $supply_layers}] "supply pin shapes on [join $supply_layers {, }]"
-  }
-}
-
-# Mode constraints, read with the netlist
-if {$what in {top tile} && [info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
-  need $::env(CHECK_SDC)
-  if {[step "SDC" [file tail $::env(CHECK_SDC)] { read_sdc $::env(CHECK_SDC) }]} {
-    set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
-    check "SDC" [expr {[llength $clocks] > 0}] "[file tail $::env(CHECK_SDC)] read, clocks: [join $clocks {, }]"
   }
 }
 

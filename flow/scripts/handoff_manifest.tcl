@@ -36,8 +36,8 @@ if {$status eq ""} {
 # that the run read is still the file it read.
 set header {}
 set signed 1
-foreach level {fxc_tile fxc_top} {
-  set path $signoff/$level/report.json
+foreach {level run} [list fxc_tile fxc_tile fxc_top $::env(HANDOFF_TOP_SIGNOFF)] {
+  set path $signoff/$run/report.json
   if {![file exists $path] || [file size $path] == 0} {
     lappend header "# sign-off $level\tNOT SIGNED OFF: $path is missing"
     set signed 0
@@ -76,7 +76,7 @@ foreach level {fxc_tile fxc_top} {
   } else {
     set state "SIGNOFF PASS"
   }
-  set line "# sign-off $level\t$state\t$passed of [dict size $checks] checks passed\t[utc [file mtime $path]]"
+  set line "# sign-off $level\t$run\t$state\t$passed of [dict size $checks] checks passed\t[utc [file mtime $path]]"
   append line "\tsignoff [dict get $report version]\t$path"
   lappend header $line
   if {[llength $changed] > 0} {
@@ -93,6 +93,7 @@ if {!$signed} {
 set out [open $handoff/manifest.tsv w]
 puts $out "# fxc_tile and fxc_top hand-off"
 puts $out "# written\t[utc [clock seconds]]"
+puts $out "# release\t$::env(HANDOFF_RELEASE)"
 puts $out "# commit\t$commit\t$tree"
 foreach line $header {
   puts $out $line
