@@ -148,40 +148,66 @@ endif
 include scripts/checks.mk
 include scripts/layout_checks.mk
 
+# Release 1.1 ECO sources
+include eco/eco.mk
+
+# Windows that sign-off's sampled DRC has covered
+include scripts/drc_windows.mk
+
 # Full sign-off
 # Every level from the RTL to GDS, ECO stages included, then the sign-off
 # runs, our own checks and reports, and the hand-off views. The tile goes
-# first, since the top reads its views and its verdict. Each step runs after
-# an earlier failure too, and the summary lists what failed.
+# first, since the top reads its views and its verdict. Release 1.0's top is
+# built and signed off as it was released, and the release 1.1 ECO is laid
+# out on its routed database and signed off beside it. Each step runs after
+# an earlier failure too, unless a step it needs failed, and the summary
+# lists what failed. Steps on one line run side by side.
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 
 # RECORD=1 writes the runs' figures to runs/signoff.csv, to be committed
-# after a change that moves them.
-SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record)
+# after a change that moves them. RELEASE=1 applies the release bars, which
+# compare every figure with that file and let nothing stand open.
+SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
+
+# The two top-level sign-off runs share the cores.
+SIGNOFF_SIDE_THREADS := 7
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@touch $(SIGNOFF_LOGS)/results
-	$(call signoff_step,tile-layout,,$(MAKE) --no-print-directory tile-views tile-picture)
-	$(call signoff_step,tile-signoff,tile-layout,signoff run signoff/fxc_tile.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/fxc_tile)
-	$(call signoff_step,tile-checks,tile-layout,$(MAKE) --no-print-directory check-tile-layout)
-	$(call signoff_step,top-layout,tile-layout,$(MAKE) --no-print-directory top-eco top-picture)
-	$(call signoff_step,top-signoff,top-layout,signoff run signoff/fxc_top.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/fxc_top)
-	$(call signoff_step,floorplan-checks,top-layout,$(MAKE) --no-print-directory -k check-floorplan check-layout-final)
-	$(call signoff_step,hierarchy-checks,top-layout,$(MAKE) --no-print-directory check-hierarchy)
-	$(call signoff_step,timing-reports,top-layout,$(MAKE) --no-print-directory report-flat-table report-worst-paths)
-	$(call signoff_step,handoff,top-signoff,grep -qx 'tile-signoff PASS' $(SIGNOFF_LOGS)/results \
-		|| { echo "not run because tile-signoff failed"; exit 1; }; $(MAKE) --no-print-directory handoff)
+	@$(call signoff_step,tile-layout,,$(MAKE) --no-print-directory tile-views tile-picture)
+	@( $(call signoff_step,tile-signoff,tile-layout,signoff run signoff/fxc_tile.toml -j $(THREADS) $(SIGNOFF_RECORD) \
+		--out $(BUILD)/signoff/fxc_tile) ) & \
+	( $(call signoff_step,tile-checks,tile-layout,$(MAKE) --no-print-directory check-tile-layout); \
+	  $(call signoff_step,top-layout,tile-layout,$(MAKE) --no-print-directory top-eco top-picture); \
+	  $(call signoff_step,eco-layout,top-layout,$(MAKE) --no-print-directory synth-eco eco-layout eco-picture) ) & \
+	wait
+	@( $(call signoff_step,top-signoff,tile-signoff top-layout,signoff run signoff/fxc_top.toml -j $(SIGNOFF_SIDE_THREADS) \
+		$(SIGNOFF_RECORD) --out $(BUILD)/signoff/fxc_top) ) & \
+	( $(call signoff_step,eco-signoff,tile-signoff eco-layout,signoff run signoff/fxc_top_eco.toml -j $(SIGNOFF_SIDE_THREADS) \
+		$(SIGNOFF_RECORD) --out $(BUILD)/signoff/fxc_top_eco) ) & \
+	wait
+	@( $(call signoff_step,floorplan-checks,top-layout,$(MAKE) --no-print-directory -k check-floorplan check-layout-final); \
+	  $(call signoff_step,timing-reports,top-layout,$(MAKE) --no-print-directory report-flat-table report-worst-paths) ) & \
+	( $(call signoff_step,hierarchy-checks,top-layout,$(MAKE) --no-print-directory check-hierarchy) ) & \
+	( $(call signoff_step,eco-checks,eco-layout,$(MAKE) --no-print-directory check-eco-top) ) & \
+	( $(call signoff_step,eco-bench,eco-layout,$(MAKE) --no-print-directory check-eco-bench check-eco-bench-1.0); \
+	  $(call signoff_step,release-1.0,top-signoff,$(MAKE) --no-print-directory abstract-1.0 check-release-1.0 \
+		check-release-1.0-bad) ) & \
+	( $(call signoff_step,handoff,tile-signoff eco-signoff,$(MAKE) --no-print-directory handoff) ) & \
+	wait
 	@passed=$$(grep -c ' PASS$$' $(SIGNOFF_LOGS)/results); \
 	failed=$$(grep -c ' FAIL$$' $(SIGNOFF_LOGS)/results); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# $(1) step, $(2) the step it needs or nothing, $(3) command
+# $(1) step, $(2) the steps it needs, $(3) command
 define signoff_step
-	@if [ -n "$(2)" ] && ! grep -qx '$(2) PASS' $(SIGNOFF_LOGS)/results; then \
-	  echo "not run, because $(2) failed" > $(SIGNOFF_LOGS)/$(1).log; result=FAIL; \
+	missing=; \
+	for need in $(2); do grep -qx "$$need PASS" $(SIGNOFF_LOGS)/results || missing="$$missing $$need"; done; \
+	if [ -n "$$missing" ]; then \
+	  echo "not run, because$$missing failed" > $(SIGNOFF_LOGS)/$(1).log; result=FAIL; \
 	elif ( $(3) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then \
 	  result=PASS; \
 	else \
@@ -220,6 +246,10 @@ ci:
 	@date +%s > $(CI)/start
 	$(call ci_step,signoff-tile,,signoff run signoff/fxc_tile.toml -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(CI)/tile)
 	$(call ci_step,signoff-top,,signoff run signoff/fxc_top.toml -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(CI)/top)
+	$(call ci_step,eco-source,,$(MAKE) --no-print-directory synth-eco)
+	$(call ci_step,signoff-eco,eco-source,signoff run signoff/fxc_top_eco.toml -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) \
+		--out $(CI)/eco)
+	$(call ci_step,eco-bench-1.0,eco-source,$(MAKE) --no-print-directory check-eco-bench-1.0)
 	$(call ci_step,tile-place,,$(MAKE) --no-print-directory tile-place)
 	$(call ci_step,tile-gate,tile-place,$(MAKE) --no-print-directory tile-gate)
 	$(call ci_step,equivalence-tile,tile-place,$(MAKE) --no-print-directory equiv-tile)
@@ -227,6 +257,8 @@ ci:
 		--early $(TILE_BUILD)/place/fxc_tile.def --out $(CI)/tile.early)
 	$(call ci_step,early-top,,$(MAKE) --no-print-directory synth-top && signoff run signoff/fxc_top.toml \
 		-j $(THREADS) --early $(TOP_NETLIST) --out $(CI)/top.early)
+	$(call ci_step,early-eco,eco-source,signoff run signoff/fxc_top_eco.toml -j $(THREADS) --early $(ECO_NETLIST) \
+		--out $(CI)/eco.early)
 	$(call ci_step,check-floorplan,tile-place,$(MAKE) --no-print-directory check-floorplan)
 	$(call ci_step,check-floorplan-bad,tile-place,$(MAKE) --no-print-directory check-floorplan-bad)
 	@echo "total $$(( $$(date +%s) - $$(cat $(CI)/start) )) s"
@@ -236,11 +268,15 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Pictures for the README
-# Reduced copies of the routed top's and tile's pictures, which the flows
-# write (make top-picture, make tile-picture). The README shows them.
+# Reduced copies of the routed tops' and tile's pictures, which the flows
+# write (make top-picture, eco-picture, tile-picture). The README shows them.
 DOC_PICTURE_WIDTH := 720
 
 doc/images/fxc_top_%.png: $(BUILD)/fxc_top/pictures/fxc_top_%.png
+	mkdir -p $(@D)
+	convert $< -resize $(DOC_PICTURE_WIDTH)x $@
+
+doc/images/fxc_top_eco_%.png: $(BUILD)/fxc_top_eco/pictures/fxc_top_eco_%.png
 	mkdir -p $(@D)
 	convert $< -resize $(DOC_PICTURE_WIDTH)x $@
 
@@ -248,4 +284,4 @@ doc/images/fxc_tile_%.png: $(BUILD)/fxc_tile/pictures/fxc_tile_%.png
 	mkdir -p $(@D)
 	convert $< -resize $(DOC_PICTURE_WIDTH)x $@
 
-doc-pictures: doc/images/fxc_top_final.png doc/images/fxc_tile_final.png
+doc-pictures: doc/images/fxc_top_final.png doc/images/fxc_tile_final.png doc/images/fxc_top_eco_final.png

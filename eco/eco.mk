@@ -65,7 +65,20 @@ check-eco-top:
 ECO_RELEASE_TABLE := eco/release_1_0.tsv
 ECO_RELEASE_BAD := $(BUILD)/checks/release_1_0_bad
 
-.PHONY: check-release-1.0 check-release-1.0-bad
+ECO_RELEASE_ABSTRACT := $(BUILD)/handoff_1_0
+
+.PHONY: check-release-1.0 check-release-1.0-bad abstract-1.0
+
+# The 1.0 top's abstract, written as the hand-off writes it
+abstract-1.0:
+	@test -s $(BUILD)/fxc_top/final/fxc_top.odb || { echo "FAIL  no routed 1.0 top: make top-eco writes it"; exit 1; }
+	@rm -rf $(ECO_RELEASE_ABSTRACT)
+	@mkdir -p $(ECO_RELEASE_ABSTRACT)/fxc_top
+	@cd $(ECO_RELEASE_ABSTRACT) && HANDOFF_ODB=$(abspath $(BUILD)/fxc_top/final/fxc_top.odb) \
+		HANDOFF_LEF=$(abspath $(ECO_RELEASE_ABSTRACT)/fxc_top/fxc_top.lef) \
+		$(PNR_EXE) -exit -no_init -no_splash -threads 4 $(CURDIR)/flow/scripts/handoff_block_lef.tcl \
+		> block_lef.log 2>&1 || { tail -5 block_lef.log; echo "FAIL  the 1.0 top's abstract was not written"; exit 1; }
+	@echo "Abstract of the 1.0 top in $(ECO_RELEASE_ABSTRACT)/fxc_top/fxc_top.lef"
 
 check-release-1.0:
 	@python3 scripts/release_files.py --check $(ECO_RELEASE_TABLE) $(BUILD)

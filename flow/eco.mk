@@ -55,7 +55,10 @@ $(ECO_LAYOUT_RESULTS)/6_final.gds: $(ECO_LAYOUT_STAMPS)/gds $(ECO_LAYOUT_RESULTS
 eco-layout: top-eco
 	@$(MAKE) --no-print-directory eco-layout-files
 
+# The DEF written from the final database keeps the routing obstructions,
+# which the hand-off's keep-out check reads.
 eco-layout-files: $(ECO_LAYOUT_RESULTS)/6_final.gds
+	$(ECO_ORFS) all_defs
 	$(call top_copy,$(ECO_LAYOUT_RESULTS)/6_final.def,$(ECO_LAYOUT_FINAL)/fxc_top.def)
 	$(call top_copy,$(ECO_LAYOUT_RESULTS)/6_final.gds,$(ECO_LAYOUT_FINAL)/fxc_top.gds)
 	$(call top_copy,$(ECO_LAYOUT_RESULTS)/6_final.v,$(ECO_LAYOUT_FINAL)/fxc_top.v)

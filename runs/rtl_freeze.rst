@@ -71,3 +71,10 @@ Neither outline moved. The first change sits in the top's parser and adds
 one state. The second adds 192 clock gates (183 cells) to the top and
 leaves its function unchanged. The third adds a five-bit counter to the
 packet port.
+
+Release 1.1 changes the parser without touching ``rtl/``. A STEP with an
+exponent below 3 is illegal from then on (design review R16), and the
+change is ``eco/step_range_rtl.patch``, which make applies to a copy of the
+sources under ``build/fxc_top_eco/source``. The files in ``rtl/`` stay
+release 1.0's, so that make rebuilds release 1.0's database, and the ECO
+top is laid out on that database (``runs/fxc_top_eco_01.rst``).
