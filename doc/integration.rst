@@ -12,10 +12,19 @@ it, twelve copies of the hardened tile ``fxc_tile`` stand in four rows of
 three, and the top's own logic fills a west column, a south strip and the
 south part of an east column.
 
-Every figure here names the run that made it. Unless a row says otherwise,
-it comes from the release 1.0 run, ``fxc_top_19`` and ``fxc_tile_10``
-(commit f67dd74), and chip integration must take its figures from the
-release it builds on.
+Release 1.1 is the block to integrate. It is release 1.0 with one ECO on
+the routed top: a STEP with an exponent below 3 is refused (Configuration
+software). The ECO added three gates in former fill sites and routed
+eleven nets again, and sign-off's frozen check holds ports, pins, pin
+order, outline, clock tree and placement to release 1.0's routed top. The
+tile is release 1.0's, file for file, and the top's abstract LEF is the
+same file as release 1.0's. So the outline, pins, clocks, resets, scan and
+supply figures below, measured on release 1.0, hold for release 1.1.
+
+Every figure here names the run that made it. Rows of release 1.0 come
+from ``fxc_top_19`` and ``fxc_tile_10`` (commit f67dd74), and rows of
+release 1.1 from ``fxc_top_eco_02`` and ``fxc_tile_12``. Chip integration
+must take its figures from the release it builds on.
 
 
 Outline and placement
@@ -682,10 +691,16 @@ test within the bench's budget reaches.
      - Chip timing that uses the tile's views instead of the flat netlist
        will not see it.
      - ``fxc_top_19``
-   * - The top's DRC deck runs on a sample of windows (233 of the die's
-       1,161).
-     - The chip's DRC over the merged GDS covers the rest.
-     - ``fxc_top_19``
+   * - Sign-off's DRC deck runs on a sample of 10 µm windows, weighted to
+       the densest. At the tile, the release draw and six more seeds put
+       all 66 windows through the deck. At the release 1.1 top, the
+       default draw and two more seeds covered 441 of the 1,161 windows,
+       the window of the ECO's gates among them, and 720 were not
+       checked. All runs passed.
+     - The inside of each tile instance is the layout checked in full at
+       the tile. The chip's DRC over the merged GDS must cover the top's
+       own cells, channels and wiring in the other windows.
+     - ``fxc_tile_11``, ``fxc_top_eco_01``
    * - Power and IR drop were run at the typical corner on one workload
        only.
      - The chip's power budget needs its own margin for other corners and

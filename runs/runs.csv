@@ -28,3 +28,5 @@ fxc_top_17,2026-12-20,fxc_top,187691b,ECO,,,,0,,3838.9,two layouts from one netl
 fxc_top_18,2026-12-20,fxc_top,6e6da8f,sign-off,79.1,0,5.1,0,0,3317.4,"FIFO gate per entry and row and gates placed at their flops: top own skew 18.3 ps at SS (was 50.9), block skew 29.4 ps; make signoff in the working repository: physical and timing checks pass, bench checks could not build the bench then; not a sign-off"
 fxc_tile_10,2026-12-20,fxc_tile,f67dd74,sign-off,41.1,0,8.6,0,0,3041.6,"release 1.0: make signoff RECORD=1 from a clean checkout; SIGNOFF PASS (26 passed, die area goal included); same layout as fxc_tile_09"
 fxc_top_19,2026-12-20,fxc_top,f67dd74,sign-off,82.0,0,1.9,0,0,3472.8,"release 1.0: make signoff RECORD=1 from a clean checkout (102 min), 9 of 9 steps pass; SIGNOFF PASS (28 passed, goals included); top skew 17.7 ps, block skew 20.3 ps at SS; hand-off built and read back"
+fxc_tile_11,2026-12-20,fxc_tile,3a41c37,sign-off (drc only),,,,,0,,"sign-off's sampled DRC with seeds 1 to 6 on release 1.0's tile: with the release draw all 66 windows drawn, every run passed"
+fxc_top_eco_01,2026-12-20,fxc_top_eco,e60bf21,sign-off,82.0,0,1.9,0,0,3473.2,"release 1.1 ECO on release 1.0's routed top: 3 SLVT gates, 0 cells moved, 11 nets routed again, 0 router violations; decoder path +78.7 ps at SS (first try -24.2 ps); full sign-off with --record: all checks pass but levels (stale tile report), renewed with power, ir and levels; DRC default draw and seeds 1 and 2 cover 441 of 1161 windows"
