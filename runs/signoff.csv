@@ -36,3 +36,22 @@ fxc_top,setup_slack_ns,0.081967
 fxc_top,synth_cells,10387
 fxc_top,timed_endpoints,22468
 fxc_top,wire_length_um,330652
+fxc_top_eco,bench_latency_cycles,9
+fxc_top_eco,bench_residual_db_drop,34.6
+fxc_top_eco,bench_residual_db_first,24.9
+fxc_top_eco,bench_residual_db_last,-9.7
+fxc_top_eco,bench_symbols_per_kcycle,1000
+fxc_top_eco,bench_update_latency_cycles,16
+fxc_top_eco,cell_area_um2,3473.22
+fxc_top_eco,core_area_um2,114622
+fxc_top_eco,die_area_um2,114854
+fxc_top_eco,excepted_endpoints,276
+fxc_top_eco,exceptions,15
+fxc_top_eco,hold_slack_ns,0.001871
+fxc_top_eco,max_delays_ns,15
+fxc_top_eco,period_ns,1
+fxc_top_eco,power_mw,156.961
+fxc_top_eco,setup_slack_ns,0.081967
+fxc_top_eco,synth_cells,10393
+fxc_top_eco,timed_endpoints,22468
+fxc_top_eco,wire_length_um,330660
