@@ -30,3 +30,6 @@ fxc_tile_10,2026-12-20,fxc_tile,f67dd74,sign-off,41.1,0,8.6,0,0,3041.6,"release 
 fxc_top_19,2026-12-20,fxc_top,f67dd74,sign-off,82.0,0,1.9,0,0,3472.8,"release 1.0: make signoff RECORD=1 from a clean checkout (102 min), 9 of 9 steps pass; SIGNOFF PASS (28 passed, goals included); top skew 17.7 ps, block skew 20.3 ps at SS; hand-off built and read back"
 fxc_tile_11,2026-12-20,fxc_tile,3a41c37,sign-off (drc only),,,,,0,,"sign-off's sampled DRC with seeds 1 to 6 on release 1.0's tile: with the release draw all 66 windows drawn, every run passed"
 fxc_top_eco_01,2026-12-20,fxc_top_eco,e60bf21,sign-off,82.0,0,1.9,0,0,3473.2,"release 1.1 ECO on release 1.0's routed top: 3 SLVT gates, 0 cells moved, 11 nets routed again, 0 router violations; decoder path +78.7 ps at SS (first try -24.2 ps); full sign-off with --record: all checks pass but levels (stale tile report), renewed with power, ir and levels; DRC default draw and seeds 1 and 2 cover 441 of 1161 windows"
+fxc_tile_12,2026-12-20,fxc_tile,1575e86,sign-off,41.1,0,8.6,0,0,3041.6,"release 1.1: make signoff RELEASE=1 from a clean clone; SIGNOFF PASS under the release bars (28 passed); equal to release 1.0's tile (GDS but for time stamps)"
+fxc_top_20,2026-12-20,fxc_top,1575e86,sign-off,82.0,0,1.9,0,0,3472.8,"release 1.1 run: release 1.0's top rebuilt and signed off under the release bars (30 passed); netlist, DEF, SPEF, GDS and abstract equal to release 1.0's"
+fxc_top_eco_02,2026-12-20,fxc_top_eco,1575e86,sign-off,82.0,0,1.9,0,0,3473.2,"release 1.1: make signoff RELEASE=1 from a clean clone (116 min), 14 of 14 steps pass; ECO top SIGNOFF PASS under the release bars (31 passed, frozen and goals included); every own check and the hand-off pass"
