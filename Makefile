@@ -151,6 +151,9 @@ include scripts/layout_checks.mk
 # Release 1.1 ECO sources
 include eco/eco.mk
 
+# Release 1.1 rebuilt, and pin compatibility with it
+include scripts/release.mk
+
 # Windows that sign-off's sampled DRC has covered
 include scripts/drc_windows.mk
 
