@@ -65,7 +65,14 @@ set_timing_derate -late 1.10 -cell_delay
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 # The stages guide a later equivalence proof and leave the netlist as it is.
-synthesize -stages $out/stages
+# With a power weight, clock gating stays off: the RTL's own gates are kept,
+# and a gate of synthesis's own would have no scan enable.
+if {$::env(SYNTH_POWER) ne ""} {
+    set_clock_gating -off
+    synthesize -power $::env(SYNTH_POWER) -stages $out/stages
+} else {
+    synthesize -stages $out/stages
+}
 
 # Netlist and reports
 write_netlist $out/$top.v

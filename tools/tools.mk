@@ -5,6 +5,10 @@ GATESYN := gatesyn
 GATESYN_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
 SYNTH_SCRIPT := tools/synth.tcl
 
+# A power weight (SYNTH_POWER, 1% of power worth so many % of area) prices
+# switching and leakage in the mapping. Release 1.2's tile is built with it.
+SYNTH_POWER ?=
+
 # Runs the synthesis script for one level into the folder of the target.
 # $(1) top module, $(2) RTL files, $(3) SDC, $(4) modules left as black boxes,
 # $(5) timing views of those modules, where they exist yet
@@ -13,7 +17,7 @@ define run_synthesis
 	@test -n "$(2)" || { echo "no RTL files listed for $(1)"; exit 1; }
 	@mkdir -p $(@D)
 	SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_FILES='$(2)' SYNTH_SDC=$(3) SYNTH_BLACKBOXES='$(4)' SYNTH_MACRO_LIBS='$(5)' \
-	SYNTH_THREADS=$(THREADS) TMPDIR=/tmp $(GATESYN) $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 \
+	SYNTH_POWER='$(SYNTH_POWER)' SYNTH_THREADS=$(THREADS) TMPDIR=/tmp $(GATESYN) $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 \
 		|| { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h -E '\[FLOW-04[026]\]' $(@D)/synth.log | cut -d' ' -f3- >> $(@D)/summary.txt
 	@cat $(@D)/summary.txt
@@ -35,7 +39,7 @@ $(TOP_NETLIST): $(TOP_SYNTH)/inputs.stamp
 SYNTH_INPUTS := $(SYNTH_SCRIPT) /opt/signoff/sdc.tcl
 
 $(TILE_SYNTH)/inputs.stamp: FORCE
-	$(call content_stamp,$(TILE_RTL) $(TILE_SDCS) $(SYNTH_INPUTS),$(GATESYN_VERSION))
+	$(call content_stamp,$(TILE_RTL) $(TILE_SDCS) $(SYNTH_INPUTS),$(GATESYN_VERSION)$(SYNTH_POWER:%= power %))
 
 $(TOP_SYNTH)/inputs.stamp: FORCE
 	$(call content_stamp,$(TOP_RTL) $(TOP_SDCS) $(SYNTH_INPUTS) $(TOP_MACRO_LIBS),$(GATESYN_VERSION))
