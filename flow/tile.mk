@@ -7,7 +7,7 @@ TILE_PROJECT_DIR := $(abspath $(TILE_FLOW_DIR)/..)
 TILE_BUILD ?= $(TILE_PROJECT_DIR)/build/fxc_tile
 TILE_NETLIST ?= $(TILE_BUILD)/synth/fxc_tile.v
 TILE_SDC ?= $(TILE_PROJECT_DIR)/constraints/fxc_tile_flow.sdc
-TILE_CONFIG := $(TILE_FLOW_DIR)/fxc_tile/config.mk
+TILE_CONFIG ?= $(TILE_FLOW_DIR)/fxc_tile/config.mk
 TILE_SCRIPTS := $(TILE_FLOW_DIR)/scripts
 TILE_RESULTS = $(TILE_BUILD)/results/asap7/fxc_tile/base
 TILE_LOGS = $(TILE_BUILD)/logs/asap7/fxc_tile/base
@@ -18,6 +18,13 @@ TILE_VIEWS ?= $(TILE_BUILD)/views
 TILE_STAMPS = $(TILE_BUILD)/stamps
 TILE_VIEW_CORNERS = slow typical fast
 TILE_VIEW_EXE ?= $(shell command -v openroad)
+
+# Scripts whose content restarts the floorplan, the clock tree and the ECO
+# stage. The first ECO script is the one run. Release 1.2's tile adds its
+# held outline and its power recovery.
+TILE_FLOORPLAN_SCRIPTS ?= tile_floorplan.tcl scan_swap.tcl tile_pdn.tcl tile_pins.tcl
+TILE_CTS_SCRIPTS ?= tile_rc.tcl tile_cts.tcl flow_procs.tcl
+TILE_ECO_SCRIPTS ?= tile_eco.tcl flow_procs.tcl
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can
 # change it. SDFH stays free, so that repair can size the scan flops.
@@ -47,7 +54,7 @@ tile_other_settings = $(shell grep -E '^export ' $(TILE_CONFIG) | grep -v -E '^e
 tile_space := $(subst ,, )
 
 TILE_PLACE_VARS = PLACE_[A-Z_]+ GPL_[A-Z_]+ POST_GLOBAL_PLACE_SKIP_IO_TCL
-TILE_CTS_VARS = LAYER_PARASITICS_FILE CTS_[A-Z_]+ SKIP_CTS_REPAIR_TIMING POST_CTS_TCL TILE_FLOW_SDC \
+TILE_CTS_VARS = LAYER_PARASITICS_FILE CTS_[A-Z_]+ SKIP_CTS_REPAIR_TIMING POST_CTS_TCL TILE_FLOW_SDC TILE_POWER_[A-Z_]+ \
 	SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 TILE_ROUTE_VARS = FASTROUTE_TCL [A-Z_]*ROUTE[A-Z_]* FILL_CELLS
 TILE_VIEW_VARS = TYPICAL_LIB_FILES
@@ -61,21 +68,21 @@ $(TILE_STAMPS)/netlist.sum: $(TILE_NETLIST) FORCE
 	$(call content_stamp,$(TILE_NETLIST) $(TILE_SDC),)
 
 $(TILE_STAMPS)/floorplan.sum: FORCE
-	$(call content_stamp,$(addprefix $(TILE_SCRIPTS)/,tile_floorplan.tcl scan_swap.tcl tile_pdn.tcl tile_pins.tcl),\
+	$(call content_stamp,$(addprefix $(TILE_SCRIPTS)/,$(TILE_FLOORPLAN_SCRIPTS)),\
 		$(call tile_other_settings,$(TILE_PLACE_VARS) $(TILE_CTS_VARS) $(TILE_ROUTE_VARS) $(TILE_VIEW_VARS)))
 
 $(TILE_STAMPS)/place.sum: FORCE
 	$(call content_stamp,$(addprefix $(TILE_SCRIPTS)/,scan_stitch.tcl flow_procs.tcl),$(call tile_settings,$(TILE_PLACE_VARS)))
 
 $(TILE_STAMPS)/cts.sum: FORCE
-	$(call content_stamp,$(addprefix $(TILE_SCRIPTS)/,tile_rc.tcl tile_cts.tcl flow_procs.tcl) $(TILE_SDC),\
+	$(call content_stamp,$(addprefix $(TILE_SCRIPTS)/,$(TILE_CTS_SCRIPTS)) $(TILE_SDC),\
 		$(call tile_settings,$(TILE_CTS_VARS)) $(PNR_TILE_CTS_BOUNDS))
 
 $(TILE_STAMPS)/route.sum: FORCE
 	$(call content_stamp,$(TILE_SCRIPTS)/tile_grt.tcl,$(call tile_settings,$(TILE_ROUTE_VARS)))
 
 $(TILE_STAMPS)/eco.sum: FORCE
-	$(call content_stamp,$(addprefix $(TILE_SCRIPTS)/,tile_eco.tcl flow_procs.tcl),)
+	$(call content_stamp,$(addprefix $(TILE_SCRIPTS)/,$(TILE_ECO_SCRIPTS)),)
 
 $(TILE_STAMPS)/views.sum: FORCE
 	$(call content_stamp,$(TILE_SCRIPTS)/tile_views.tcl,$(TILE_VIEW_CORNERS) $(call tile_settings,$(TILE_VIEW_VARS)))
@@ -154,7 +161,7 @@ TILE_ECO_ORFS = $(TILE_ORFS) FLOW_VARIANT=eco
 
 $(TILE_ECO_RESULTS)/6_1_fill.odb: $(TILE_STAMPS)/eco $(TILE_RESULTS)/6_final.odb
 	mkdir -p $(TILE_ECO_RESULTS)
-	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_SCRIPTS)/tile_eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_SCRIPTS)/$(firstword $(TILE_ECO_SCRIPTS)) RUN_LOG_NAME_STEM=7_eco \
 		TILE_ECO_RESULTS=$(TILE_ECO_RESULTS)
 
 $(TILE_ECO_RESULTS)/6_final.gds: $(TILE_ECO_RESULTS)/6_1_fill.odb
