@@ -1,4 +1,4 @@
-# fxc_top sign-off settings shared by release 1.0's top and the release 1.1 ECO top
+# fxc_top sign-off settings shared by release 1.0's top, the release 1.1 ECO top and release 1.2's top
 
 [[mode]]
 name = "func"
@@ -358,13 +358,6 @@ sources.VSS = [
   ["M9", 390.200, 248.420],
   ["M9", 390.200, 252.420],
 ]
-
-# Hardened tile, placed twelve times
-[[macro]]
-name = "fxc_tile"
-lef = "build/fxc_tile/views/fxc_tile.lef"
-gds = "build/fxc_tile/final/fxc_tile.gds"
-lib = { slow = "build/fxc_tile/views/fxc_tile_slow.lib", typical = "build/fxc_tile/views/fxc_tile_typical.lib", fast = "build/fxc_tile/views/fxc_tile_fast.lib" }
 
 # Scan
 [[inserted]]

@@ -5,3 +5,10 @@ design = "designs/fxc_top.json"
 synth = "build/fxc_top/synth/fxc_top.v"
 def = "build/fxc_top/final/fxc_top.def"
 gds = "build/fxc_top/final/fxc_top.gds"
+
+# Hardened tile, placed twelve times
+[[macro]]
+name = "fxc_tile"
+lef = "build/fxc_tile/views/fxc_tile.lef"
+gds = "build/fxc_tile/final/fxc_tile.gds"
+lib = { slow = "build/fxc_tile/views/fxc_tile_slow.lib", typical = "build/fxc_tile/views/fxc_tile_typical.lib", fast = "build/fxc_tile/views/fxc_tile_fast.lib" }

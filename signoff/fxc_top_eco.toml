@@ -36,3 +36,10 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 11
+
+# Hardened tile, placed twelve times
+[[macro]]
+name = "fxc_tile"
+lef = "build/fxc_tile/views/fxc_tile.lef"
+gds = "build/fxc_tile/final/fxc_tile.gds"
+lib = { slow = "build/fxc_tile/views/fxc_tile_slow.lib", typical = "build/fxc_tile/views/fxc_tile_typical.lib", fast = "build/fxc_tile/views/fxc_tile_fast.lib" }
