@@ -36,7 +36,7 @@ if {$status eq ""} {
 # that the run read is still the file it read.
 set header {}
 set signed 1
-foreach {level run} [list fxc_tile fxc_tile fxc_top $::env(HANDOFF_TOP_SIGNOFF)] {
+foreach {level run} [list fxc_tile $::env(HANDOFF_TILE_SIGNOFF) fxc_top $::env(HANDOFF_TOP_SIGNOFF)] {
   set path $signoff/$run/report.json
   if {![file exists $path] || [file size $path] == 0} {
     lappend header "# sign-off $level\tNOT SIGNED OFF: $path is missing"
