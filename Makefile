@@ -154,16 +154,23 @@ include eco/eco.mk
 # Release 1.1 rebuilt, and pin compatibility with it
 include scripts/release.mk
 
+# Own checks of release 1.2's tile and top
+include scripts/lp_checks.mk
+
 # Windows that sign-off's sampled DRC has covered
 include scripts/drc_windows.mk
 
+# Power by unit, cell class and Vt, and the levers' bounds, of a signed-off level
+include scripts/power.mk
+
 # Full sign-off
-# Every level from the RTL to GDS, ECO stages included, then the sign-off
-# runs, our own checks and reports, and the hand-off views. The tile goes
-# first, since the top reads its views and its verdict. Release 1.0's top is
-# built and signed off as it was released, and the release 1.1 ECO is laid
-# out on its routed database and signed off beside it. Each step runs after
-# an earlier failure too, unless a step it needs failed, and the summary
+# Release 1.2: every level from the RTL to GDS, then the sign-off runs of
+# release 1.2's tile and top, our own checks and reports on both, and the
+# hand-off views. The top starts from the release 1.1 ECO top, so release
+# 1.0's top and the ECO are laid out on the way, as they were released;
+# make release-1.1 holds them to release 1.1's files. The tile goes first,
+# since the top reads its views and its verdict. Each step runs after an
+# earlier failure too, unless a step it needs failed, and the summary
 # lists what failed. Steps on one line run side by side.
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 
@@ -172,33 +179,29 @@ SIGNOFF_LOGS := $(BUILD)/signoff/logs
 # compare every figure with that file and let nothing stand open.
 SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 
-# The two top-level sign-off runs share the cores.
-SIGNOFF_SIDE_THREADS := 7
+# The top's run has the cores to itself once the tile's is done. It runs
+# whatever the tile's verdict, since its own levels check judges that run.
+SIGNOFF_TOP_THREADS := 12
+
+# The hand-off is built only from levels that are signed off, unless
+# HANDOFF_UNSIGNED=1, and then its manifest says so.
+HANDOFF_UNSIGNED ?= 0
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@touch $(SIGNOFF_LOGS)/results
-	@$(call signoff_step,tile-layout,,$(MAKE) --no-print-directory tile-views tile-picture)
-	@( $(call signoff_step,tile-signoff,tile-layout,signoff run signoff/fxc_tile.toml -j $(THREADS) $(SIGNOFF_RECORD) \
-		--out $(BUILD)/signoff/fxc_tile) ) & \
-	( $(call signoff_step,tile-checks,tile-layout,$(MAKE) --no-print-directory check-tile-layout); \
-	  $(call signoff_step,top-layout,tile-layout,$(MAKE) --no-print-directory top-eco top-picture); \
-	  $(call signoff_step,eco-layout,top-layout,$(MAKE) --no-print-directory synth-eco eco-layout eco-picture) ) & \
+	@$(call signoff_step,tile-layout,,$(MAKE) --no-print-directory tile-lp)
+	@( $(call signoff_step,tile-signoff,tile-layout,signoff run signoff/fxc_tile_lp.toml -j $(THREADS) $(SIGNOFF_RECORD) \
+		--out $(BUILD)/signoff/fxc_tile_lp) ) & \
+	( $(call signoff_step,tile-checks,tile-layout,$(MAKE) --no-print-directory check-lp-tile); \
+	  $(call signoff_step,top-layout,tile-layout,$(MAKE) --no-print-directory synth-eco top-lp top-lp-picture) ) & \
 	wait
-	@( $(call signoff_step,top-signoff,tile-signoff top-layout,signoff run signoff/fxc_top.toml -j $(SIGNOFF_SIDE_THREADS) \
-		$(SIGNOFF_RECORD) --out $(BUILD)/signoff/fxc_top) ) & \
-	( $(call signoff_step,eco-signoff,tile-signoff eco-layout,signoff run signoff/fxc_top_eco.toml -j $(SIGNOFF_SIDE_THREADS) \
-		$(SIGNOFF_RECORD) --out $(BUILD)/signoff/fxc_top_eco) ) & \
-	wait
-	@( $(call signoff_step,floorplan-checks,top-layout,$(MAKE) --no-print-directory -k check-floorplan check-layout-final); \
-	  $(call signoff_step,timing-reports,top-layout,$(MAKE) --no-print-directory report-flat-table report-worst-paths) ) & \
-	( $(call signoff_step,hierarchy-checks,top-layout,$(MAKE) --no-print-directory check-hierarchy) ) & \
-	( $(call signoff_step,eco-checks,eco-layout,$(MAKE) --no-print-directory check-eco-top) ) & \
-	( $(call signoff_step,eco-bench,eco-layout,$(MAKE) --no-print-directory check-eco-bench check-eco-bench-1.0); \
-	  $(call signoff_step,release-1.0,top-signoff,$(MAKE) --no-print-directory abstract-1.0 check-release-1.0 \
-		check-release-1.0-bad) ) & \
-	( $(call signoff_step,handoff,tile-signoff eco-signoff,$(MAKE) --no-print-directory handoff) ) & \
+	@$(call signoff_step,top-signoff,tile-layout top-layout,signoff run signoff/fxc_top_lp.toml \
+		-j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/fxc_top_lp)
+	@( $(call signoff_step,top-checks,top-layout,$(MAKE) --no-print-directory -k check-lp-top report-lp) ) & \
+	( $(call signoff_step,handoff,top-layout,$(MAKE) --no-print-directory handoff abstract-1.1 check-abstract \
+		HANDOFF_UNSIGNED=$(HANDOFF_UNSIGNED)) ) & \
 	wait
 	@passed=$$(grep -c ' PASS$$' $(SIGNOFF_LOGS)/results); \
 	failed=$$(grep -c ' FAIL$$' $(SIGNOFF_LOGS)/results); \
@@ -227,6 +230,9 @@ endef
 # step fails without running.
 CI := $(BUILD)/ci
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
+# Release 1.2's levels have release 1.1's RTL, bench and patched copy, whose
+# bench, coverage and mutants the steps above run already.
+CI_LP_CHECKS := lock,design
 
 # $(1) step, $(2) the step it needs or nothing, $(3) command
 define ci_step
@@ -264,6 +270,17 @@ ci:
 		--out $(CI)/eco.early)
 	$(call ci_step,check-floorplan,tile-place,$(MAKE) --no-print-directory check-floorplan)
 	$(call ci_step,check-floorplan-bad,tile-place,$(MAKE) --no-print-directory check-floorplan-bad)
+	$(call ci_step,signoff-tile-lp,,signoff run signoff/fxc_tile_lp.toml -j $(THREADS) --only $(CI_LP_CHECKS) \
+		--out $(CI)/tile_lp)
+	$(call ci_step,signoff-top-lp,eco-source,signoff run signoff/fxc_top_lp.toml -j $(THREADS) --only $(CI_LP_CHECKS) \
+		--out $(CI)/top_lp)
+	$(call ci_step,tile-lp-place,,$(MAKE) --no-print-directory tile-lp-place)
+	$(call ci_step,equivalence-tile-lp,tile-lp-place,$(MAKE) --no-print-directory equiv-tile-lp)
+	$(call ci_step,early-tile-lp,tile-lp-place,signoff run signoff/fxc_tile_lp.toml -j $(THREADS) \
+		--early $(TILE_LP_BUILD)/place/fxc_tile.def --out $(CI)/tile_lp.early)
+	$(call ci_step,early-top-lp,eco-source,signoff run signoff/fxc_top_lp.toml -j $(THREADS) --early $(ECO_NETLIST) \
+		--out $(CI)/top_lp.early)
+	$(call ci_step,check-floorplan-lp,tile-lp-place,$(MAKE) --no-print-directory check-floorplan-lp)
 	@echo "total $$(( $$(date +%s) - $$(cat $(CI)/start) )) s"
 	@passed=$$(grep -c ' PASS$$' $(CI)/results); \
 	failed=$$(grep -c ' FAIL$$' $(CI)/results); \

@@ -18,7 +18,7 @@ TILE_LP_MAKE = $(MAKE) --no-print-directory TILE_BUILD=$(TILE_LP_BUILD) TILE_CON
 	TILE_CTS_SCRIPTS='tile_rc.tcl tile_cts_power.tcl tile_cts.tcl flow_procs.tcl' \
 	TILE_ECO_SCRIPTS='tile_eco_power.tcl tile_eco.tcl power_procs.tcl flow_procs.tcl'
 
-.PHONY: synth-tile-lp tile-lp tile-lp-place check-tile-lp-layout equiv-tile-lp
+.PHONY: synth-tile-lp tile-lp tile-lp-place check-tile-lp-layout equiv-tile-lp check-floorplan-lp
 
 synth-tile-lp:
 	@$(TILE_LP_MAKE) synth-tile
@@ -34,3 +34,6 @@ check-tile-lp-layout:
 
 equiv-tile-lp:
 	@$(TILE_LP_MAKE) equiv-tile
+
+check-floorplan-lp:
+	@$(TILE_LP_MAKE) check-floorplan
