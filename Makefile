@@ -288,8 +288,9 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Pictures for the README
-# Reduced copies of the routed tops' and tile's pictures, which the flows
-# write (make top-picture, eco-picture, tile-picture). The README shows them.
+# Reduced copies of the routed tops' and tiles' pictures, which the flows
+# write (make top-picture, eco-picture, tile-picture, tile-lp,
+# top-lp-picture). The README shows them.
 DOC_PICTURE_WIDTH := 720
 
 doc/images/fxc_top_%.png: $(BUILD)/fxc_top/pictures/fxc_top_%.png
@@ -304,4 +305,13 @@ doc/images/fxc_tile_%.png: $(BUILD)/fxc_tile/pictures/fxc_tile_%.png
 	mkdir -p $(@D)
 	convert $< -resize $(DOC_PICTURE_WIDTH)x $@
 
-doc-pictures: doc/images/fxc_top_final.png doc/images/fxc_tile_final.png doc/images/fxc_top_eco_final.png
+doc/images/fxc_tile_lp_%.png: $(BUILD)/fxc_tile_lp/pictures/fxc_tile_%.png
+	mkdir -p $(@D)
+	convert $< -resize $(DOC_PICTURE_WIDTH)x $@
+
+doc/images/fxc_top_lp_%.png: $(BUILD)/fxc_top_lp/pictures/fxc_top_lp_%.png
+	mkdir -p $(@D)
+	convert $< -resize $(DOC_PICTURE_WIDTH)x $@
+
+doc-pictures: doc/images/fxc_top_final.png doc/images/fxc_tile_final.png doc/images/fxc_top_eco_final.png \
+	doc/images/fxc_tile_lp_final.png doc/images/fxc_top_lp_final.png

@@ -12,19 +12,26 @@ it, twelve copies of the hardened tile ``fxc_tile`` stand in four rows of
 three, and the top's own logic fills a west column, a south strip and the
 south part of an east column.
 
-Release 1.1 is the block to integrate. It is release 1.0 with one ECO on
-the routed top: a STEP with an exponent below 3 is refused (Configuration
-software). The ECO added three gates in former fill sites and routed
-eleven nets again, and sign-off's frozen check holds ports, pins, pin
-order, outline, clock tree and placement to release 1.0's routed top. The
-tile is release 1.0's, file for file, and the top's abstract LEF is the
-same file as release 1.0's. So the outline, pins, clocks, resets, scan and
-supply figures below, measured on release 1.0, hold for release 1.1.
+Release 1.2 is the block to integrate. It is release 1.1 with lower power
+and the same function, pins and outline: the tile was synthesized for
+power and laid out again at release 1.1's outline and pins, and the top is
+release 1.1's routed top with other threshold voltages in 2,407 of its
+cells and release 1.2's tile inside. Sign-off's frozen check holds the
+top's ports, pins, pin order, outline, clock tree and placement to release
+1.1's, and both abstract LEFs are release 1.1's byte for byte. So the
+outline, pins, clocks, resets, scan and supply figures below, measured on
+release 1.0, hold for release 1.2, and a chip built on release 1.1 changes
+nothing but the files. Release 1.2 is not signed off: its power goal of
+141.3 mW is missed (Power), and its hand-off manifest says so.
+
+Release 1.1 was release 1.0 with one ECO on the routed top: a STEP with
+an exponent below 3 is refused (Configuration software).
 
 Every figure here names the run that made it. Rows of release 1.0 come
-from ``fxc_top_19`` and ``fxc_tile_10`` (commit f67dd74), and rows of
-release 1.1 from ``fxc_top_eco_02`` and ``fxc_tile_12``. Chip integration
-must take its figures from the release it builds on.
+from ``fxc_top_19`` and ``fxc_tile_10`` (commit f67dd74), rows of release
+1.1 from ``fxc_top_eco_02`` and ``fxc_tile_12``, and rows of release 1.2
+from ``fxc_top_lp_01`` and ``fxc_tile_lp_01``. Chip integration must take
+its figures from the release it builds on.
 
 
 Outline and placement
@@ -552,17 +559,17 @@ their drops add:
      - Fed from
    * - tile grid (M1 to M5)
      - 1%
-     - 0.25%
-     - ``fxc_tile_10``
+     - 0.21% (VDD), 0.24% (VSS)
+     - ``fxc_tile_lp_01``
      - its M5 supply pins
    * - top grid (M1 to M9)
      - 2%
-     - 1.50% (VDD), 1.19% (VSS)
-     - ``fxc_top_19``
+     - 1.45% (VDD), 1.15% (VSS)
+     - ``fxc_top_lp_01``
      - the bump sites above
    * - sum
      - 3%
-     - 1.75%
+     - 1.66% (VDD), 1.39% (VSS)
      -
      -
 
@@ -573,17 +580,33 @@ block at its own power figure, so it rests on the tile's abstract.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 44 18 18 20
 
-   * - Power figure
-     - Value
+   * - Power figure, release 1.2
+     - VDD
+     - VSS
      - Run
-   * - block, twelve tiles included
-     - 157.0 mW
-     - ``fxc_top_19``
+   * - block, twelve tiles included, TT, workload
+     - 151.8 mW, 216.9 mA
+     - 216.9 mA returned
+     - ``fxc_top_lp_01``
    * - each tile, measured on tile 0 in the same workload
-     - 12.23 mW
-     - ``fxc_tile_10``
+     - 11.82 mW
+     -
+     - ``fxc_tile_lp_01``
+   * - leakage of the block at SS (0.63 V, 100 °C) on the same activity
+     - 1.94 mW, 3.09 mA
+     - 3.09 mA returned
+     - ``make power-report`` on both runs
+   * - release 1.1 for comparison: block at TT, leakage at SS
+     - 157.0 mW, 3.20 mW
+     -
+     - ``fxc_top_eco_02``
+
+The block has one supply, so VSS returns the VDD current. The currents
+are the power over 0.70 V (TT) and 0.63 V (SS). The leakage at SS is our
+own report on sign-off's SS parasitics (sign-off reports power at TT
+only), and it counts each tile at tile 0's figure.
 
 The power is that of the final netlist with extracted parasitics at the
 typical corner, ``clk`` at 1.0 GHz and ``mgmt_clk`` at 250 MHz, with the
@@ -653,9 +676,10 @@ integer model of the loop gives (design plan, The adaptation loop):
 Known limits and open items
 ===========================
 
-Both levels passed sign-off in the release run, and ``signoff/pending`` is
-empty. What remains open are things that the checks cannot see or that no
-test within the bench's budget reaches.
+Release 1.2 is not signed off. Every sign-off check passes at both levels
+but the power goals, which stand open in ``tb/pending`` with the tile's
+verdict that the top's levels check reads. The rest of this list is what
+the checks cannot see or what no test within the bench's budget reaches.
 
 .. list-table::
    :header-rows: 1
@@ -691,6 +715,19 @@ test within the bench's budget reaches.
      - Chip timing that uses the tile's views instead of the flat netlist
        will not see it.
      - ``fxc_top_19``
+   * - Power at TT on the workload is 151.8 mW against release 1.2's goal of
+       141.3 mW, and each tile 11.82 mW against 11.0 mW, after three
+       attempts (``runs/fxc_tile_lp_01.rst``).
+     - The chip's power budget must take 151.8 mW a copy, 5.2 mW under
+       release 1.1's.
+     - ``fxc_top_lp_01``
+   * - The tile's timing view is pessimistic by up to 37.1 ps at SS against
+       flat timing on the setup of ``fres_in[9]`` and ``tres_in[9]`` of
+       the column-0 tiles, over our 25 ps bound.
+     - Chip timing through the views sees those inputs up to 37 ps late,
+       which only costs margin. The block's own sign-off met setup by
+       20.5 ps at SS.
+     - ``make check-lp-top``
    * - Sign-off's DRC deck runs on a sample of 10 µm windows, weighted to
        the densest. At the tile, the release draw and six more seeds put
        all 66 windows through the deck. At the release 1.1 top, the

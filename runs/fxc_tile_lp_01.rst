@@ -29,8 +29,8 @@ it had. The twins share footprint and pins, so nothing moves. On release
    Power recovery: setup kept at 15.0 ps and hold at 9.8 ps or more
    Power recovery: step 1 over 25 ps, 187 swapped, 123 undone, 5462 kept, setup 15.1 ps, hold 9.8 ps
 
-Power went from 12.233 to 12.011 mW (-1.8%), setup at SS from 32.2 to
-15.1 ps, hold at FF stayed at 9.8 ps. The top with the same swap on its own
+Power went from 12.233 to 12.011 mW (-1.8%), and the flow's setup at SS
+from 32.2 to 15.1 ps (sign-off: 41.1 to 17.9 ps); hold at FF stayed. The top with the same swap on its own
 cells (2,423 kept, setup 15.9 ps, hold 4.4 ps) came to 9.89 mW by our own
 report, against 10.09 mW for release 1.1 by the same report, so the block
 would be near 154 mW.
@@ -99,13 +99,19 @@ Results
 
 .. code-block:: text
 
-                           power mW  internal  switching  leakage uW  clock  sequential  combinational  setup SS ps  hold FF ps
-   release 1.1 (fxc_tile)    12.233     6.698      5.501        34.4  1.487       4.094          6.653   41.1 (so)    8.6 (so)
-   attempt 1                 12.011         -          -           -      -           -              -   15.1         9.8
-   attempt 2 (fxc_tile_lp)   11.821     6.525      5.276        20.8  1.477       4.012          6.332   16.4 (so)    9.6 (so)
-   attempt 3                 11.840         -          -           -      -           -              -   15.0         9.9
+                           power mW  internal  switching  leakage uW  clock  sequential  comb.  setup SS ps  hold FF ps
+   release 1.1 (fxc_tile)    12.233     6.698      5.501        34.4  1.487       4.094  6.653         41.1         8.6
+   attempt 1                 12.011     6.535      5.456        20.4  1.487       4.086  6.438         17.9         8.6
+   attempt 2 (fxc_tile_lp)   11.821     6.525      5.276        20.8  1.477       4.012  6.332         16.4         9.6
+   attempt 3                 11.840     6.524      5.287        29.2  1.402       4.176  6.263         14.2         9.7
 
-   (so): sign-off's figure; the others are the flow's.
+   SLVT / LVT / RVT cells:   release 1.1 2907 / 7821 / 9887, attempt 1 1217 / 4872 / 14526,
+                             attempt 2 1147 / 4961 / 15223, attempt 3 1400 / 5156 / 13783
+   SS leakage uW:            241.3, 149.9, 153.6, 199.8
+
+Slack is sign-off's. For attempts 1 and 3 it comes from runs of the
+parasitics, slack and power checks alone (``--only parasitics,slack,power``),
+and their tables from ``make power-report`` on those runs.
 
 Power by unit at TT, release 1.1 against release 1.2 (``make power-report``,
 ``build/power/<run>/tables.txt``):
@@ -151,7 +157,6 @@ changes (finer gating, operand isolation).
 Not checked
 -----------
 
-- Attempts 1 and 3 were judged by sign-off's power check alone (``--only
-  parasitics,power``), not by a whole sign-off run. Their slack is the
-  flow's.
+- Attempts 1 and 3 were judged by sign-off's parasitics, slack and power
+  checks alone, not by a whole sign-off run.
 - The top's figure for attempt 1 is our own report, not sign-off's.

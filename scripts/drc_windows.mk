@@ -14,13 +14,18 @@ DRC_WINDOWS_TOP_DEF ?= $(BUILD)/fxc_top/final/fxc_top.def
 DRC_WINDOWS_TOP_RUNS ?= $(BUILD)/signoff/fxc_top $(sort $(wildcard $(BUILD)/signoff/fxc_top_seed*))
 DRC_WINDOWS_ECO_DEF ?= $(BUILD)/fxc_top_eco/final/fxc_top.def
 DRC_WINDOWS_ECO_RUNS ?= $(BUILD)/signoff/fxc_top_eco $(sort $(wildcard $(BUILD)/signoff/fxc_top_eco_seed*))
+DRC_WINDOWS_TILE_LP_DEF ?= $(BUILD)/fxc_tile_lp/final/fxc_tile.def
+DRC_WINDOWS_TILE_LP_RUNS ?= $(BUILD)/signoff/fxc_tile_lp $(sort $(wildcard $(BUILD)/signoff/fxc_tile_lp_seed*))
+DRC_WINDOWS_TOP_LP_DEF ?= $(BUILD)/fxc_top_lp/final/fxc_top.def
+DRC_WINDOWS_TOP_LP_RUNS ?= $(BUILD)/signoff/fxc_top_lp $(sort $(wildcard $(BUILD)/signoff/fxc_top_lp_seed*))
 
 # The tile's runs must together cover its die. The top's are reported as
 # they stand.
 DRC_WINDOWS_TILE_FULL ?= --full
 DRC_WINDOWS_TOP_FULL ?=
 
-.PHONY: drc-windows drc-windows-tile drc-windows-top drc-windows-eco check-drc-windows-bad check-drc-windows-empty \
+.PHONY: drc-windows drc-windows-tile drc-windows-top drc-windows-eco drc-windows-lp drc-windows-tile-lp \
+	drc-windows-top-lp check-drc-windows-bad check-drc-windows-empty \
 	check-drc-windows-two-clips
 
 drc_windows_need_python = test -x "$(DRC_WINDOWS_PYTHON)" || { echo "FAIL  no Python with klayout's module (PYTHON_EXE)"; exit 1; }
@@ -62,6 +67,28 @@ drc-windows-eco:
 	@echo "DRC windows of the ECO top in $(DRC_WINDOWS_ECO_RUNS)"
 	@$(call drc_windows,$(DRC_WINDOWS_ECO_DEF),$(DRC_WINDOWS_ECO_RUNS),,$(DRC_WINDOWS_OUT)/fxc_top_eco.txt); \
 	$(call drc_windows_verdict,$(DRC_WINDOWS_OUT)/fxc_top_eco.txt)
+
+# Release 1.2's tile and top
+drc-windows-lp:
+	@status=0; \
+	for target in drc-windows-tile-lp drc-windows-top-lp; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
+	done; \
+	exit $$status
+
+drc-windows-tile-lp:
+	@$(drc_windows_need_python)
+	@mkdir -p $(DRC_WINDOWS_OUT)
+	@echo "DRC windows of release 1.2's fxc_tile in $(DRC_WINDOWS_TILE_LP_RUNS)"
+	@$(call drc_windows,$(DRC_WINDOWS_TILE_LP_DEF),$(DRC_WINDOWS_TILE_LP_RUNS),$(DRC_WINDOWS_TILE_FULL),$(DRC_WINDOWS_OUT)/fxc_tile_lp.txt); \
+	$(call drc_windows_verdict,$(DRC_WINDOWS_OUT)/fxc_tile_lp.txt)
+
+drc-windows-top-lp:
+	@$(drc_windows_need_python)
+	@mkdir -p $(DRC_WINDOWS_OUT)
+	@echo "DRC windows of release 1.2's fxc_top in $(DRC_WINDOWS_TOP_LP_RUNS)"
+	@$(call drc_windows,$(DRC_WINDOWS_TOP_LP_DEF),$(DRC_WINDOWS_TOP_LP_RUNS),$(DRC_WINDOWS_TOP_FULL),$(DRC_WINDOWS_OUT)/fxc_top_lp.txt); \
+	$(call drc_windows_verdict,$(DRC_WINDOWS_OUT)/fxc_top_lp.txt)
 
 # Bad inputs
 # Both use the tile's first run and pass only when the count refuses them.

@@ -9,146 +9,145 @@ hardened tiles (`fxc_tile`, one per victim and aggressor, 24 taps each) sit
 under a top (`fxc_top`) that holds the slicers, the sample alignment, the
 error units, the packet port and parser, reset and scan.
 
-![fxc_top of release 1.1 routed: twelve tiles, the west column, south strip and east units, and the keep-out in the north-east](doc/images/fxc_top_eco_final.png)
+![fxc_top of release 1.1 routed: twelve tiles, the west column, south strip and east units, and the keep-out in the north-east. Release 1.2's top has this layout, with other threshold voltages in some cells and release 1.2's tile.](doc/images/fxc_top_eco_final.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 1575e86 (tag `v1.1`). It changes one thing against
-release 1.0: a STEP request with an exponent *s* of 0, 1 or 2, which makes
-the adaptation loop diverge, is now illegal (design review R16). No step
-changes, no response is sent, and status bit illegal sets, as for the other
-illegal requests. Ports, registers, reset values, latencies and the other
-opcodes are as in 1.0, and software no longer has to keep that rule.
+Release 1.2 is a power respin of release 1.1 for a drop-in replacement: the
+same RTL (release 1.1's patched copy), the same ports, pins, outline,
+keep-out, straps and bumps, and abstracts equal to release 1.1's byte for
+byte. Its power at TT on the workload is 151.80 mW against release 1.1's
+156.96 mW (-3.3%). The goal of release 1.2 was 10% less, at most 141.3 mW
+for the block and 11.0 mW for the tile. Three attempts at the tile missed it
+(`runs/fxc_tile_lp_01.rst`), and both goals stand open in `tb/pending`, so
+release 1.2 is not signed off.
 
-The change reached the block as an ECO on release 1.0's routed top
-(`runs/fxc_top_eco_01.rst`). Release 1.0's RTL, scripts and database stay
-as they were, and make rebuilds them. The RTL, model and bench changes are
-patches in `eco/`, which make applies to a copy under `build/`. Three
-gates in former fill sites beside the parser gate the opcode bit that the
-decoder sees. No 1.0 cell moved and only the eleven nets whose pins
-changed were routed again. The tile is untouched.
+What changed against release 1.1:
 
-One `make signoff RELEASE=1` from a clean clone of 1575e86 (116
-minutes) rebuilt the tile and release 1.0's top, laid out the ECO on that
-top, ran the sign-off command with its release bars at all three levels,
-all our own checks and reports on both tops, and built the hand-off from
-the ECO top (runs `fxc_tile_12`, `fxc_top_20` and `fxc_top_eco_02`, record
-in `runs/fxc_top_eco_02.rst`):
+- The tile (`fxc_tile_lp`, `make tile-lp`) is synthesized with a price on
+  switching and leakage, laid out again at release 1.1's outline and pins,
+  and its routed cells take slower threshold voltages wherever setup keeps
+  15 ps at SS and hold keeps its 10 ps (7,179 cells). SLVT cells went from
+  2,907 to 1,147.
+- The top (`fxc_top_lp`, `make top-lp`) is release 1.1's routed ECO top with
+  release 1.2's tile: 16 cells on one path take a faster twin to meet the
+  new tile's outputs, and 2,391 take a slower one. Sign-off's frozen check
+  holds ports, pins, pin order, outline, clock tree, placement and logic to
+  release 1.1: no cell added, removed or moved and no net routed again.
+- Nothing else: bench, model and workload are release 1.1's and locked.
 
-- `fxc_tile`, `fxc_top` (release 1.0's top) and `fxc_top_eco` end
-  SIGNOFF PASS under the release bars, and `signoff/pending` is empty.
-- The ECO's netlist is proved equal to the synthesis of the patched RTL,
-  register by register, and its [frozen] table holds ports, pins, pin
-  order, outline, clock tree and placement to release 1.0's routed top.
-- The rebuilt tile and 1.0 top equal release 1.0: the same netlists, DEFs,
-  LEFs and Liberty, the SPEFs equal but for their date line and the GDS
-  files but for their time stamps (`make check-release-1.0`).
+Power at TT on the workload, in mW (`make power-report`, sign-off runs
+`fxc_tile_12`/`fxc_top_eco_02` and `fxc_tile_lp_01`/`fxc_top_lp_01`;
+release 1.1's split in `runs/power_1_1.rst`):
 
-Release 1.0 is commit f67dd74 (tag `v1.0`, `runs/fxc_top_19.rst`). The
-routed tile is in `doc/images/fxc_tile_final.png`.
+| | Release 1.1 | Release 1.2 | Change |
+|---|---|---|---|
+| Block | 156.96 | 151.80 | -3.3% |
+| Each tile | 12.233 | 11.821 | -3.4% |
+| Top's own cells | 10.160 | 9.948 | -2.1% |
+| Tile internal / switching / leakage | 6.698 / 5.501 / 0.034 | 6.525 / 5.276 / 0.021 | |
+| Tile clock / sequential / combinational | 1.487 / 4.094 / 6.653 | 1.477 / 4.012 / 6.332 | |
+| Top internal / switching / leakage | 6.294 / 3.826 / 0.040 | 6.125 / 3.813 / 0.009 | |
+| Top clock / sequential / combinational | 2.482 / 3.627 / 4.051 | 2.477 / 3.626 / 3.844 | |
+| Tile: delay lines | 0.990 | 0.903 | |
+| Tile: coefficient registers | 0.938 | 0.942 | |
+| Tile: tentative FIR / final FIR | 2.069 / 2.056 | 1.985 / 1.979 | |
+| Tile: update accumulators | 3.688 | 3.563 | |
+| Tile: clock gates and tree | 1.487 | 1.477 | |
+| Tile: repair buffers | 0.728 | 0.717 | |
+| Tile: chains, readback and configuration | 0.276 | 0.254 | |
+| Top: repair buffers | 3.422 | 3.223 | |
+| Top: clock gates and tree | 2.482 | 2.477 | |
+| Top: units (inputs, FIFO, error units, output, packet port, parser, reset) | 4.256 | 4.247 | |
+| Leakage at SS (0.63 V, 100 C), block, our own report | 3.20 | 1.94 | -39% |
+
+The flops and the tile's clock tree take 5.5 mW of the tile's 11.8 mW, and
+46% of the flops sit behind gates that the workload keeps open 86 to 90% of
+the cycles, so no layout lever reaches that part. The analysis names what a
+later release could take with RTL changes (finer gating, operand isolation).
+
+Release 1.1 stays buildable from this checkout: `make release-1.1`
+rebuilds its tile, release 1.0's top and the ECO top and holds them, with
+the ECO top's abstract, to `eco/release_1_1.tsv` (18 of 18 files equal).
+Release 1.1 is commit 1575e86 (tag `v1.1`, `runs/fxc_top_eco_02.rst`),
+release 1.0 commit f67dd74 (tag `v1.0`, `runs/fxc_top_19.rst`). The routed
+1.2 tile is in `doc/images/fxc_tile_lp_final.png`.
 
 ## Targets and results
 
-Every figure comes from the release 1.1 run and commit 1575e86 unless
-the row names another run. The top's figures are the ECO top's
-(`fxc_top_eco_02`). Timing is at SS (0.63 V, 100 C) or FF with 5% OCV,
+Figures come from the sign-off runs `fxc_tile_lp_01` and `fxc_top_lp_01`
+(commit 24ddbff) and from our own checks on the same build, unless the row
+names another run. Timing is at SS (0.63 V, 100 C) or FF with 5% OCV,
 25 ps of setup and 8 ps of hold uncertainty, on sign-off's extracted
 parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, cancelled samples per pair per 1,000 cycles | at least 1,000 | 1,000 | `fxc_top_eco_02` (bench `workload`) |
-| Sample to cancelled sample | at most 13 cycles | 9 | `fxc_top_eco_02` (bench `workload`) |
-| Final decision to farthest coefficient update | at most 17 cycles | 16 | `fxc_top_eco_02` (bench `workload`) |
-| Residual crosstalk at s = 8, first to last of ten windows | fall of at least 20 dB | 34.6 dB | `fxc_top_eco_02` (bench `convergence`) |
-| STEP with *s* of 0, 1 or 2, to one tile or all tiles | illegal: no step change, no response, status bit illegal | all six refused in traffic; *s* = 3 and 15 taken; the same run fails on release 1.0's RTL | `fxc_top_eco_02` (bench `step_range`) |
-| Tile cells (24 taps) | plan 25,000, ceiling 50,000 | 19,249 | `fxc_tile_12` |
-| Top's own cells | plan 15,000, ceiling 30,000 | 10,393 in the patched synthesis; routed, 17,174 standard cells, release 1.0's 17,171 and the 3 gates | `fxc_top_eco_02` |
-| Tile outline (goal) | at most 5,375 um2 | 103.68 x 51.84 um, 5,374.8 um2 | `fxc_tile_12` |
-| Block outline (goal) | at most 114,860 um2, about 1.6:1 | 428.81 x 267.84 um, 114,853.5 um2, 1.60:1 | `fxc_top_eco_02` |
-| Tile setup slack, SS / FF | at least 0 | +41.1 / +188.7 ps | `fxc_tile_12` |
-| Tile hold slack, SS / FF | at least 0 | +27.0 / +8.6 ps | `fxc_tile_12` |
-| Tile clock insertion, SS | at most 350 ps | 152.4 ps | `fxc_tile_12` |
-| Tile clock skew, SS | at most 80 ps (our target 50) | 9.8 ps | `fxc_tile_12` |
-| Tile declared against extracted latency | within 15 ps | within 0.1 ps at SS, TT and FF | `fxc_tile_12` |
-| Tile routed utilization | 60% | 58.2% | `fxc_tile_12` |
-| Tile static IR drop | at most 1% | 0.25% | `fxc_tile_12` |
-| Top setup slack, SS / FF | at least 0 | +82.0 / +293.4 ps | `fxc_top_eco_02` |
-| Top hold slack, SS / FF | at least 0 | +24.5 / +1.9 ps | `fxc_top_eco_02` |
-| Top router violations, DRC markers beyond a stock block's | none | 0, 0 | `fxc_top_eco_02` |
-| Static IR drop, top's grid, from bumps every 50 um | at most 2% | 1.50% (VDD), 1.19% (VSS) | `fxc_top_eco_02` |
-| Block clock insertion, flat, SS | at most 600 ps | 376.6 ps | `fxc_top_eco_02` |
-| Block clock skew, flat, SS / TT / FF | at most 100 ps | 20.3 / 17.6 / 20.9 ps | `fxc_top_eco_02` |
-| Top's own register skew, flat, SS / TT / FF | our target 35 ps | 17.7 / 12.1 / 13.8 ps | `fxc_top_eco_02` |
-| Mean clock arrival, tile to tile hop, flat, SS / TT / FF | at most 35 ps (tile budgets) | 8.2 / 6.6 / 6.7 ps | `fxc_top_eco_02` |
-| Tile view against flat timing, largest difference, setup inputs / setup outputs / hold inputs / hold outputs | within 25 ps | SS +22.1 / +16.5 / +16.2 / +16.2 ps, TT +15.2 / +12.3 / +12.0 / +12.0 ps, FF +11.6 / +9.7 / +9.5 / +9.5 ps | `fxc_top_eco_02` |
-| Channels between tiles, routed | at most 10 um | 8.2 to 8.6 um | `fxc_top_eco_02` |
-| Keep-out, routed | about two tile outlines, no cells or M1 to M7 | 60.05 x 179.28 um, two tile outlines; no cell, wire, via, fill or pin on M1 to M7 in the final DEF and GDS | `fxc_top_eco_02` |
-| SLVT share of cells, routed: tile, top, block | at most 32% | 14.1%, 5.6%, 13.6% | `fxc_tile_12`, `fxc_top_eco_02` |
-| Scan chains | 4 per tile, 17 at the top | all 17 shift through the final netlists | `fxc_top_eco_02` |
-| Control outputs known after reset, four-state | no X | none X on RTL and netlist | `fxc_top_eco_02` |
-| ECO size (goals) | as the change needs: at most 3 cells added, none removed or moved, at most 11 nets routed again | 3, 0, 0 moved, 11 | `fxc_top_eco_02` |
-| ECO netlist against the patched RTL's synthesis | equal | 4,919 of 4,919 registers' next states, clocks and resets proved | `fxc_top_eco_02` |
-| ECO top against release 1.0's routed top ([frozen]) | ports, pins, pin order, outline, clock tree, placement kept | 0 changes | `fxc_top_eco_02` |
-| Rebuilt tile and 1.0 top against release 1.0 | the same files | 15 of 15 files equal (netlists, DEFs, LEFs, Liberty; SPEF but for the date line, GDS but for time stamps) | `fxc_top_20` |
-| DRC windows covered | | tile 66 of 66 (release draw and seeds 1 to 6); ECO top 441 of 1,161 (default draw and seeds 1 and 2) | `fxc_tile_11`, `fxc_top_eco_01` |
+| Block power, TT, workload (goal) | at most 141.3 mW | 151.80 mW, open | `fxc_top_lp_01` |
+| Tile power, TT, workload (goal) | at most 11.0 mW | 11.821 mW, open | `fxc_tile_lp_01` |
+| Throughput, cancelled samples per pair per 1,000 cycles | at least 1,000 | 1,000 | `fxc_top_lp_01` (bench `workload`) |
+| Sample to cancelled sample | at most 13 cycles | 9 | `fxc_top_lp_01` |
+| Final decision to farthest coefficient update | at most 17 cycles | 16 | `fxc_top_lp_01` |
+| Residual crosstalk at s = 8, first to last of ten windows | fall of at least 20 dB | 34.6 dB | `fxc_top_lp_01` (bench `convergence`) |
+| STEP with *s* of 0, 1 or 2 | illegal | refused, as in release 1.1 | `fxc_top_lp_01` (bench `step_range`) |
+| Tile cells (24 taps) | plan 25,000, ceiling 50,000 | 19,972 | `fxc_tile_lp_01` |
+| Tile outline, pins, abstract | release 1.1's | 103.68 x 51.84 um; abstract LEF equal byte for byte | `make check-abstract` |
+| Block outline, pins, abstract | release 1.1's | 428.81 x 267.84 um; abstract LEF equal byte for byte | `make check-abstract` |
+| Top against release 1.1's routed top ([frozen]) | ports, pins, pin order, outline, clock tree, placement, logic kept; no cell added, removed or moved, no net routed again | 0 changes; 2,384 cells resized (threshold twins) | `fxc_top_lp_01` |
+| Tile setup slack, SS / FF | at least 0 | +16.4 / +173.0 ps | `fxc_tile_lp_01` |
+| Tile hold slack, SS / FF | at least 0 | +28.0 / +9.6 ps | `fxc_tile_lp_01` |
+| Tile clock insertion / skew, SS | at most 350 / 80 ps | 153.5 / 8.2 ps | `make check-lp-tile` |
+| Tile declared against extracted latency | within 15 ps | within 0.1 ps at SS, TT and FF | `make check-lp-tile` |
+| Tile routed utilization | 55 to 65% | 59.4% | `fxc_tile_lp_01` |
+| Tile static IR drop | at most 1% | 0.21% (VDD), 0.24% (VSS) | `fxc_tile_lp_01` |
+| Top setup slack, SS / FF | at least 0 | +20.5 / +293.4 ps | `fxc_top_lp_01` |
+| Top hold slack, SS / FF | at least 0 | +24.5 / +1.9 ps (as in release 1.1) | `fxc_top_lp_01` |
+| Top router violations, DRC markers beyond a stock block's | none | 0, 0 | `fxc_top_lp_01` |
+| Static IR drop, top's grid, from bumps every 50 um | at most 2% | 1.45% (VDD), 1.15% (VSS) | `fxc_top_lp_01` |
+| Block clock insertion, flat, SS | at most 600 ps | 376.6 ps | `make check-lp-top` |
+| Block clock skew, flat, SS / TT / FF | at most 100 ps | 18.2 / 17.3 / 20.4 ps | `make check-lp-top` |
+| Top's own register skew, flat, SS / TT / FF | our target 35 ps | 17.7 / 12.1 / 13.8 ps | `make check-lp-top` |
+| Mean clock arrival, tile to tile hop, flat, SS / TT / FF | at most 35 ps | 8.2 / 6.6 / 6.7 ps | `make check-lp-top` |
+| Tile view against flat timing, largest difference | within 25 ps | SS +37.1 ps on setup of 8 inputs, open; TT +25.0 ps, FF +18.1 ps; hold and outputs within 23.6 ps | `make check-lp-top` |
+| Channels between tiles, keep-out | at most 10 um; nothing on M1 to M7 | 8.2 to 8.6 um; 60.05 x 179.28 um, nothing inside in the final DEF and GDS | `make check-lp-top` |
+| SLVT share of cells, routed: tile, top, block | at most 32% | 5.4%, 0.6%, 5.1% | `make check-lp-top` |
+| Scan chains | 4 per tile, 17 at the top | all 17 shift through the final netlists | `make check-lp-top` |
+| Control outputs known after reset, four-state | no X | none X on RTL and netlist | `make check-lp-top` |
+| Rebuilt release 1.1 | the same files | 18 of 18 equal | `make release-1.1` |
+| DRC windows covered | tile all 66; top every window with cells or wires | see below | `fxc_tile_lp_01`, `fxc_top_lp_01` and seeds |
 
-## Closed and open
+## Open
 
-Closed for release 1.1:
-
-- STEP exponents below 3 are refused by the ECO top. Bench run
-  `step_range` sends *s* = 0, 1 and 2 to one tile and to all tiles in
-  traffic and sees each refused, then *s* = 3 and 15 taken. On release
-  1.0's RTL the same run fails (`make check-eco-bench-1.0`: step exponent 0
-  taken by tile 4, 24 cycles after the request).
-- The ECO top passes every own check that the 1.0 top passes: flat timing
-  and clock, the view against flat comparison at SS, TT and FF, scan shift
-  through all 17 chains of the ECO netlist, the four-state reset check on
-  the patched RTL and netlist, SLVT share, and keep-out and channels on the
-  final DEF and GDS.
-- The hand-off SDCs source nothing. Each budget counts from a named
-  reference register, with the mean clock arrival in a comment, and
-  `make check-handoff` reads each SDC in a copy of the hand-off folder
-  where no read may leave the folder. An SDC that sources a missing file
-  is refused (`make check-handoff-sdc-bad`).
-- Sign-off's DRC runs on a sample of 10 um windows. At the tile the
-  release draw and seeds 1 to 6 together put all 66 windows through the
-  deck (`runs/fxc_tile_11.rst`). At the ECO top the default draw and
-  seeds 1 and 2 covered 441 of the 1,161 windows, among them the window of
-  the new gates (`runs/fxc_top_eco_01.rst`). All runs passed.
-- A seed-1 draw of mutants on release 1.0 left three survivors at the top
-  (an inverted clock of one alignment FIFO row gate, a dropped reset of one
-  decision valid chain, the readback tap register loading on every
-  request). None can be told from the design at the ports under the
-  interface, and each is argued in `doc/design_review.rst`.
-
-Open:
-
-- 720 of the ECO top's 1,161 DRC windows were not drawn by any run. The
-  tile cell inside the top is the layout checked in full at the tile, and
-  the chip's DRC over the merged GDS covers the rest.
-- Mutant survivors stay in sign-off's count, within its bars: in the
-  default draw, `port_open` stuck at 1 in the request FIFO's write enable
-  (caught by our synchronizer jitter run, `make check-sync-jitter`, which
-  sign-off's bench cannot bind) and the 32-cycle request counter wrapping
-  at the top; in the tile, a lost reset of the update product's valid bit
-  (equivalent under every reset the interface allows) and bit 1 of tap 0's
-  accumulator stuck at 0 (a 100,000-cycle run did not expose it); and the
-  three seed-1 survivors above, argued, not killed.
-- Hold at FF on the sample inputs is +1.9 ps: met, with little margin.
-- The hand-off SDCs name one reference register for each clock at all
-  three corners, where sign-off picks the nearest at each corner; the
-  budgets differ by less than 0.2 ps.
-- The flat timer lets inputs that carry one signal (the chains' sign bits)
-  switch together, which moves hold on those pins by up to 26.6 ps at SS.
-  The views cannot show it, so the comparison with the views times every
-  input alone, and a third run checks that switching together misses no
-  path.
+- The power goals: the tile at 11.821 mW against 11.0 and the block at
+  151.80 mW against 141.3, after three attempts (a threshold swap on release
+  1.1's routed tile, 12.01 mW; a netlist synthesized for power, laid out again
+  with the swap, 11.82 mW; the same at a denser placement, 11.84 mW). Both
+  rows stand in `tb/pending`, so neither level ends SIGNOFF PASS: the tile is
+  OPEN on its goal, and the top on its goal and on the tile's verdict. Every
+  other sign-off check passes at both levels.
+- The tile's view against flat timing at SS is +37.1 ps on the setup of
+  `fres_in[9]` and `tres_in[9]` of the four column-0 tiles (8 pins), over our
+  25 ps bound, with the view pessimistic. The input buffer on those pins is a
+  BUFx6f where release 1.1 had a BUFx3. Listed in `tb/pending`.
+- Hold at FF on the sample inputs stays +1.9 ps, since the top was not laid
+  out again.
+- The hand-off of release 1.2 is built with `HANDOFF_UNSIGNED=1`, and its
+  manifest says that neither level is signed off.
+- Sign-off's DRC runs on a sample of 10 um windows. At the tile the default
+  draw and seeds 1 to 6 were run on release 1.2's tile; at the top the default
+  draw and seed 1 (`make drc-windows-lp`). The windows not drawn at the top
+  are named in `build/checks/drc_windows/fxc_top_lp.txt`.
+- The levers that this release leaves: a threshold swap that undoes one cell
+  at a time rather than a whole path, the top's clock tree and larger flops
+  (bounds -0.62 and -0.14 mW, both need the frozen top to change), and RTL
+  changes (finer gating, operand isolation), sized in `runs/power_1_1.rst`.
+- From release 1.1 and still open: the mutant survivors within sign-off's
+  bars and the three seed-1 survivors argued in `doc/design_review.rst`; the
+  hand-off SDCs name one reference register per clock for all corners.
 
 ## Hand-off
 
-`make handoff` builds `build/handoff/` from the signed-off tile and ECO top
+`make handoff` builds `build/handoff/` from release 1.2's tile and top
 without running any layout stage, and `make signoff` builds it too:
 
 | Level | Views |
@@ -157,11 +156,10 @@ without running any layout stage, and `make signoff` builds it too:
 | `fxc_top` | GDS with the tiles merged, abstract LEF with the pins, supply straps and keep-out, netlist, SPEF at SS, TT and FF, SDC of each mode |
 
 `manifest.tsv` names the release, each file with its SHA-256, the commit
-and the sign-off run and verdict of each level. The tile's files are
-release 1.0's, and the top's abstract LEF is the same file as release
-1.0's. `make check-handoff` reads every view back (LEF and Liberty into
-the timer with the netlists that use them, each SDC alone in a copy of the
-folder, each GDS for its top cell and unresolved references).
+and the sign-off run and verdict of each level. Both abstract LEFs equal
+release 1.1's byte for byte (`make check-abstract`, which compares outline,
+pins, shapes and obstructions and refuses a moved pin in
+`make check-abstract-bad`). `make check-handoff` reads every view back.
 `doc/integration.rst` is what chip integration needs to place the block
 four times.
 
@@ -172,28 +170,25 @@ The test command, which CI runs:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutants
-checks at the tile, the 1.0 top and the ECO top, the ECO's bench on
-release 1.0's RTL, the tile's flow through placement with a gate on its
-constraints and supplies, the equivalence proof of the placed tile against
-the RTL, the early sign-off of all three and the floorplan and scan check.
-Other targets:
+checks at release 1.1's tile, 1.0 top and ECO top, the lock and design
+checks of release 1.2's tile and top (same RTL and bench), the ECO's bench
+on release 1.0's RTL, release 1.1's and release 1.2's tile through
+placement with the equivalence proof against the RTL, the early sign-off of
+every level and the floorplan and scan checks. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make sim` | every testbench run in the simulator, with the three figures |
-| `make sim-4state` | the same runs in four-state simulation |
-| `make synth-tile`, `make synth-top` | synthesis of each level |
-| `make tile-place`, `make top-place` | each level through placement |
-| `make check-floorplan` | the floorplan and scan targets on the placed levels |
-| `make signoff` | every level from a clean checkout to GDS, release 1.0's top and the ECO top, the sign-off runs, our checks and reports, and the hand-off; `RECORD=1` renews `runs/signoff.csv`, `RELEASE=1` applies the release bars |
-| `make eco-source`, `make synth-eco`, `make eco-layout` | the patched copy, its synthesis, and the ECO on release 1.0's routed top |
-| `make check-eco-bench`, `make check-eco-bench-1.0` | the patched bench, and the step run failing on release 1.0's RTL |
-| `make check-eco-top` | our checks on the ECO top |
-| `make check-release-1.0` | the rebuilt tile, 1.0 top and abstract against release 1.0's hashes (`eco/release_1_0.tsv`) |
-| `make drc-windows` | the DRC windows that sign-off's runs have covered at each level |
-| `make check-hierarchy` | our checks across the hierarchy on the routed levels: flat timing, flat clock and tile hops, scan shift, four-state reset, synchronizer jitter, each with its bad input |
-| `make check-layout-final` | SLVT share per level and over the block, keep-out and channels on the routed top, each with its bad input |
-| `make report-flat-table`, `make report-worst-paths` | the view against flat table and the worst paths of each level and mode |
+| `make synth-tile`, `make synth-top`, `make synth-tile-lp` | synthesis of each level |
+| `make tile-lp`, `make top-lp` | release 1.2's tile and top to GDS and views |
+| `make signoff` | release 1.2 from a clean checkout: every level to GDS, the sign-off runs, our checks and reports, and the hand-off; `RECORD=1` renews `runs/signoff.csv`, `RELEASE=1` applies the release bars, `HANDOFF_UNSIGNED=1` builds the hand-off from levels that are not signed off |
+| `make check-lp-tile`, `make check-lp-top`, `make report-lp` | our checks and reports on release 1.2's levels |
+| `make power-report POWER_LEVEL=fxc_tile POWER_RUN=fxc_tile_lp` | power by unit, cell class and Vt, leakage at SS, clock gating and slack spread of a signed-off level; `make power-levers` bounds each layout lever |
+| `make release-1.1`, `make check-release-1.1` | release 1.1 rebuilt and held to `eco/release_1_1.tsv` |
+| `make check-abstract` | release 1.2's abstracts against release 1.1's |
+| `make check-release-1.0` | the rebuilt tile, 1.0 top and abstract against release 1.0's hashes |
+| `make eco-source`, `make synth-eco`, `make eco-layout` | the release 1.1 ECO |
+| `make drc-windows`, `make drc-windows-lp` | the DRC windows that sign-off's runs have covered |
 | `make handoff`, `make check-handoff` | the hand-off views and their read-back |
 
 Results go to `build/`, which is never committed. A stage is redone only
@@ -214,10 +209,10 @@ when the content of its inputs changes.
 | Folder | Contents |
 |---|---|
 | `doc/` | the plan (`plan.rst`, the specification), the interface (`interface.rst`), the integration notes (`integration.rst`) and the design review (`design_review.rst`) |
-| `rtl/`, `model/`, `tb/` | the RTL, the reference model and the testbench, as in release 1.0 |
-| `eco/` | the release 1.1 ECO: RTL and bench patches, their make include, release 1.0's hashes |
+| `rtl/`, `model/`, `tb/` | the RTL, the reference model and the testbench, as in release 1.0, and the pending list (`tb/pending`) |
+| `eco/` | the release 1.1 ECO: RTL and bench patches, their make include, release 1.0's and 1.1's hashes |
 | `constraints/` | SDC by level and mode |
-| `flow/` | the layout flow of each level, its hooks, the ECO stage and the hand-off |
+| `flow/` | the layout flow of each level, its hooks, the ECO stage, release 1.2's tile and top, and the hand-off |
 | `designs/`, `signoff/` | the design descriptions and the sign-off configurations |
 | `scripts/`, `tests/` | our own checks and their inputs |
 | `runs/` | the run table and a record of each run that decided something |
