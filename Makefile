@@ -167,8 +167,10 @@ include scripts/power.mk
 # Release 1.2: every level from the RTL to GDS, then the sign-off runs of
 # release 1.2's tile and top, our own checks and reports on both, and the
 # hand-off views. The top starts from the release 1.1 ECO top, so release
-# 1.0's top and the ECO are laid out on the way, as they were released;
-# make release-1.1 holds them to release 1.1's files. The tile goes first,
+# 1.1's tile, release 1.0's top and the ECO are laid out on the way, as they
+# were released; make release-1.1 holds them to release 1.1's files. The
+# 1.1 tile goes first and in a make of its own, because the 1.0 top's
+# synthesis times the tiles by its view when the view exists. The tile goes first,
 # since the top reads its views and its verdict. Each step runs after an
 # earlier failure too, unless a step it needs failed, and the summary
 # lists what failed. Steps on one line run side by side.
@@ -195,7 +197,8 @@ signoff:
 	@( $(call signoff_step,tile-signoff,tile-layout,signoff run signoff/fxc_tile_lp.toml -j $(THREADS) $(SIGNOFF_RECORD) \
 		--out $(BUILD)/signoff/fxc_tile_lp) ) & \
 	( $(call signoff_step,tile-checks,tile-layout,$(MAKE) --no-print-directory check-lp-tile); \
-	  $(call signoff_step,top-layout,tile-layout,$(MAKE) --no-print-directory synth-eco top-lp top-lp-picture) ) & \
+	  $(call signoff_step,top-layout,tile-layout,$(MAKE) --no-print-directory tile-views && \
+		$(MAKE) --no-print-directory synth-eco top-lp top-lp-picture) ) & \
 	wait
 	@$(call signoff_step,top-signoff,tile-layout top-layout,signoff run signoff/fxc_top_lp.toml \
 		-j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/fxc_top_lp)
