@@ -9,7 +9,7 @@ hardened tiles (`fxc_tile`, one per victim and aggressor, 24 taps each) sit
 under a top (`fxc_top`) that holds the slicers, the sample alignment, the
 error units, the packet port and parser, reset and scan.
 
-![fxc_top of release 1.1 routed: twelve tiles, the west column, south strip and east units, and the keep-out in the north-east. Release 1.2's top has this layout, with other threshold voltages in some cells and release 1.2's tile.](doc/images/fxc_top_eco_final.png)
+![fxc_top of release 1.2 routed: twelve tiles, the west column, south strip and east units, and the keep-out in the north-east; the layout is release 1.1's, with other threshold voltages in some cells](doc/images/fxc_top_lp_final.png)
 
 ## Release 1.2
 
