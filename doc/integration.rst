@@ -30,7 +30,7 @@ an exponent below 3 is refused (Configuration software).
 Every figure here names the run that made it. Rows of release 1.0 come
 from ``fxc_top_19`` and ``fxc_tile_10`` (commit f67dd74), rows of release
 1.1 from ``fxc_top_eco_02`` and ``fxc_tile_12``, and rows of release 1.2
-from ``fxc_top_lp_01`` and ``fxc_tile_lp_01``. Chip integration must take
+from ``fxc_top_lp_02`` and ``fxc_tile_lp_02``. Chip integration must take
 its figures from the release it builds on.
 
 
@@ -560,12 +560,12 @@ their drops add:
    * - tile grid (M1 to M5)
      - 1%
      - 0.21% (VDD), 0.24% (VSS)
-     - ``fxc_tile_lp_01``
+     - ``fxc_tile_lp_02``
      - its M5 supply pins
    * - top grid (M1 to M9)
      - 2%
      - 1.45% (VDD), 1.15% (VSS)
-     - ``fxc_top_lp_01``
+     - ``fxc_top_lp_02``
      - the bump sites above
    * - sum
      - 3%
@@ -589,11 +589,11 @@ block at its own power figure, so it rests on the tile's abstract.
    * - block, twelve tiles included, TT, workload
      - 151.8 mW, 216.9 mA
      - 216.9 mA returned
-     - ``fxc_top_lp_01``
+     - ``fxc_top_lp_02``
    * - each tile, measured on tile 0 in the same workload
      - 11.82 mW
      -
-     - ``fxc_tile_lp_01``
+     - ``fxc_tile_lp_02``
    * - leakage of the block at SS (0.63 V, 100 °C) on the same activity
      - 1.94 mW, 3.09 mA
      - 3.09 mA returned
@@ -720,24 +720,23 @@ the checks cannot see or what no test within the bench's budget reaches.
        attempts (``runs/fxc_tile_lp_01.rst``).
      - The chip's power budget must take 151.8 mW a copy, 5.2 mW under
        release 1.1's.
-     - ``fxc_top_lp_01``
-   * - The tile's timing view is pessimistic by up to 37.1 ps at SS against
-       flat timing on the setup of ``fres_in[9]`` and ``tres_in[9]`` of
-       the column-0 tiles, over our 25 ps bound.
-     - Chip timing through the views sees those inputs up to 37 ps late,
+     - ``fxc_top_lp_02``
+   * - The tile's timing view is pessimistic by up to 37.7 ps at SS and
+       25.2 ps at TT against flat timing on the setup of ``fres_in[9]``
+       and ``tres_in[9]`` of the column-0 tiles, over our 25 ps bound.
+     - Chip timing through the views sees those inputs up to 38 ps late,
        which only costs margin. The block's own sign-off met setup by
        20.5 ps at SS.
      - ``make check-lp-top``
    * - Sign-off's DRC deck runs on a sample of 10 µm windows, weighted to
-       the densest. At the tile, the release draw and six more seeds put
-       all 66 windows through the deck. At the release 1.1 top, the
-       default draw and two more seeds covered 441 of the 1,161 windows,
-       the window of the ECO's gates among them, and 720 were not
-       checked. All runs passed.
+       the densest. At release 1.2's tile, the default draw and six more
+       seeds put all 66 windows through the deck. At release 1.2's top,
+       the default draw and one more seed covered 349 of the 1,161
+       windows, and 812 were not checked. All runs passed.
      - The inside of each tile instance is the layout checked in full at
        the tile. The chip's DRC over the merged GDS must cover the top's
        own cells, channels and wiring in the other windows.
-     - ``fxc_tile_11``, ``fxc_top_eco_01``
+     - ``fxc_tile_lp_01``, ``fxc_top_lp_01`` and their seeds
    * - Power and IR drop were run at the typical corner on one workload
        only.
      - The chip's power budget needs its own margin for other corners and

@@ -35,3 +35,5 @@ fxc_top_20,2026-12-20,fxc_top,1575e86,sign-off,82.0,0,1.9,0,0,3472.8,"release 1.
 fxc_top_eco_02,2026-12-20,fxc_top_eco,1575e86,sign-off,82.0,0,1.9,0,0,3473.2,"release 1.1: make signoff RELEASE=1 from a clean clone (116 min), 14 of 14 steps pass; ECO top SIGNOFF PASS under the release bars (31 passed, frozen and goals included); every own check and the hand-off pass"
 fxc_tile_lp_01,2026-12-21,fxc_tile_lp,28164f4,sign-off,16.4,0,9.6,0,0,3106.6,"release 1.2 tile, attempt 2 of 3 at the power goal: netlist synthesized for power, laid out at release 1.1's outline, threshold swap by slack; SIGNOFF OPEN on power_mw 11.821 against 11.0 (attempt 1 12.011, attempt 3 11.840); run with --record"
 fxc_top_lp_01,2026-12-21,fxc_top_lp,28164f4,sign-off,20.5,0,1.9,0,0,3473.2,"release 1.2 top: release 1.1's ECO top with 16 faster and 2,391 slower threshold twins and release 1.2's tile; frozen 0 added, removed or moved; SIGNOFF OPEN on power_mw 151.80 against 141.3 and on the tile's verdict; run with --record"
+fxc_tile_lp_02,2026-12-21,fxc_tile_lp,b98828a,sign-off,16.4,0,9.6,0,0,3106.6,"release 1.2: make signoff RELEASE=1 from a clean clone; SIGNOFF FAIL under the release bars on the open power goal alone (11.821 mW against 11.0, 27 passed); figures equal to fxc_tile_lp_01"
+fxc_top_lp_02,2026-12-21,fxc_top_lp,b98828a,sign-off,20.5,0,1.9,0,0,3473.2,"release 1.2: make signoff RELEASE=1 from a clean clone (107 min); SIGNOFF FAIL under the release bars on the open power goal (151.80 mW against 141.3) and the tile's verdict (29 passed); frozen 0 changes; hand-off built unsigned; release 1.1 rebuilt 18 of 18 equal"
