@@ -64,6 +64,10 @@ timing alone, which stands in ``tb/pending``:
    FAIL  slow    setup input   1056 pins, largest difference  +37.7 ps at u_tile_r2_c0/fres_in[9] (view 266.4, flat 304.1), 8 over 25 ps
    FAIL  typical setup input   1056 pins, largest difference  +25.2 ps at u_tile_r2_c0/fres_in[9] (view 477.1, flat 502.3), 4 over 25 ps
 
+The cause, found after the release, is the top's tie cells on the low bits
+of those tiles' inputs, which flat timing carries into the tile; with them
+taken off, the same files agree within 23.5 ps (``runs/view_flat_1_2.rst``).
+
 Every other check of the top passed: flat clock (block skew 18.2 ps at SS,
 top registers 17.7 ps, tile hops 8.2 ps), scan shift through all 17
 chains, the four-state reset, SLVT share, keep-out and channels on the

@@ -13,7 +13,7 @@ CHECK_BLOCK_SKEW_PS ?= 100
 CHECK_TOP_SKEW_PS ?= 35
 CHECK_TILE_HOP_PS ?= 35
 
-.PHONY: check-hierarchy check-flat-timing check-flat-timing-bad check-flat-joint-bad check-flat-clock check-tile-hop-bad \
+.PHONY: check-hierarchy check-flat-timing check-flat-timing-untied check-flat-timing-untied-bad check-flat-timing-bad check-flat-joint-bad check-flat-clock check-tile-hop-bad \
 	check-top-skew-bad check-scan-shift check-scan-shift-tile check-scan-shift-top check-scan-shift-bad check-x-reset \
 	check-x-reset-rtl check-x-reset-netlist check-x-reset-bad report-flat-table report-worst-paths
 
@@ -134,23 +134,51 @@ check-flat-timing-%: $(CHECK_TOP_INPUTS)
 		$(call check_timer_joint,scripts/flat_timing.tcl,$(CHECK_FLAT)/$*_joint.log); \
 	$(call check_verdict,$(CHECK_FLAT)/$*_joint.rpt,$(CHECK_FLAT)/$*_joint.log)
 
-# The tile's fast view read at the slow corner must fail the comparison.
+# The same comparison with the top's tie cells taken off the tile pins that
+# they drive (CHECK_UNTIE in scripts/flat_design.tcl), in both runs. Flat
+# timing carries the top's constants into the tile and drops the paths that
+# they block; the view, written for every context, keeps them. Where
+# check-flat-timing fails and this passes, the difference comes from those
+# constants, with the view the pessimistic side; it does not replace
+# check-flat-timing, whose verdict stands.
+CHECK_FLAT_UNTIED := $(CHECK_FLAT)/untied
+
+check-flat-timing-untied:
+	@$(call check_each,$(addprefix check-flat-timing-untied-,$(CHECK_CORNERS)))
+
+check-flat-timing-untied-%: $(CHECK_TOP_INPUTS)
+	@$(check_need_top)
+	@mkdir -p $(CHECK_FLAT_UNTIED)
+	@$(call check_flat_design,$*) CHECK_UNTIE=1 CHECK_VIEW=model CHECK_TABLE=$(CHECK_FLAT_UNTIED)/$*_view.txt \
+		CHECK_REPORT=$(CHECK_FLAT_UNTIED)/$*_view.rpt \
+		$(call check_timer,scripts/flat_timing.tcl,$(CHECK_FLAT_UNTIED)/$*_view.log) \
+		|| { cat $(CHECK_FLAT_UNTIED)/$*_view.rpt; tail -5 $(CHECK_FLAT_UNTIED)/$*_view.log; \
+		     echo "FAIL  $*: the run on the tile's view failed"; exit 1; }
+	@$(call check_flat_design,$*) CHECK_UNTIE=1 CHECK_VIEW=flat CHECK_TABLE=$(CHECK_FLAT_UNTIED)/$*_flat.txt \
+		CHECK_MODEL_TABLE=$(CHECK_FLAT_UNTIED)/$*_view.txt CHECK_LIMIT_PS=$(CHECK_FLAT_LIMIT_PS) \
+		CHECK_REPORT=$(CHECK_FLAT_UNTIED)/$*.rpt \
+		$(call check_timer,scripts/flat_timing.tcl,$(CHECK_FLAT_UNTIED)/$*_flat.log); \
+	$(call check_verdict,$(CHECK_FLAT_UNTIED)/$*.rpt,$(CHECK_FLAT_UNTIED)/$*_flat.log)
+
+# The tile's fast view read at the slow corner must fail the comparison,
+# with the tie cells on (check-flat-timing-bad) and off
+# (check-flat-timing-untied-bad).
 CHECK_FLAT_BAD := $(CHECKS)/flat_timing_bad
 
-check-flat-timing-bad: $(CHECK_TOP_INPUTS)
+check-flat-timing-bad check-flat-timing-untied-bad: $(CHECK_TOP_INPUTS)
 	@$(check_need_top)
-	@mkdir -p $(CHECK_FLAT_BAD)
-	@$(call check_flat_design,slow) CHECK_TILE_LIB=$(CHECK_TILE_VIEWS)/fxc_tile_fast.lib \
-		CHECK_VIEW=model CHECK_TABLE=$(CHECK_FLAT_BAD)/view.txt CHECK_REPORT=$(CHECK_FLAT_BAD)/view.rpt \
-		$(call check_timer,scripts/flat_timing.tcl,$(CHECK_FLAT_BAD)/view.log) \
-		|| { tail -5 $(CHECK_FLAT_BAD)/view.log; echo "FAIL  the run on the fast view failed"; exit 1; }
-	@if $(call check_flat_design,slow) CHECK_VIEW=flat CHECK_TABLE=$(CHECK_FLAT_BAD)/flat.txt \
-	    CHECK_MODEL_TABLE=$(CHECK_FLAT_BAD)/view.txt CHECK_LIMIT_PS=$(CHECK_FLAT_LIMIT_PS) \
-	    CHECK_REPORT=$(CHECK_FLAT_BAD)/flat.rpt $(call check_timer,scripts/flat_timing.tcl,$(CHECK_FLAT_BAD)/flat.log); then \
+	@mkdir -p $(CHECK_FLAT_BAD)/$@
+	@$(call check_flat_design,slow) $(if $(findstring untied,$@),CHECK_UNTIE=1) CHECK_TILE_LIB=$(CHECK_TILE_VIEWS)/fxc_tile_fast.lib \
+		CHECK_VIEW=model CHECK_TABLE=$(CHECK_FLAT_BAD)/$@/view.txt CHECK_REPORT=$(CHECK_FLAT_BAD)/$@/view.rpt \
+		$(call check_timer,scripts/flat_timing.tcl,$(CHECK_FLAT_BAD)/$@/view.log) \
+		|| { tail -5 $(CHECK_FLAT_BAD)/$@/view.log; echo "FAIL  the run on the fast view failed"; exit 1; }
+	@if $(call check_flat_design,slow) $(if $(findstring untied,$@),CHECK_UNTIE=1) CHECK_VIEW=flat CHECK_TABLE=$(CHECK_FLAT_BAD)/$@/flat.txt \
+	    CHECK_MODEL_TABLE=$(CHECK_FLAT_BAD)/$@/view.txt CHECK_LIMIT_PS=$(CHECK_FLAT_LIMIT_PS) \
+	    CHECK_REPORT=$(CHECK_FLAT_BAD)/$@/flat.rpt $(call check_timer,scripts/flat_timing.tcl,$(CHECK_FLAT_BAD)/$@/flat.log); then \
 	  echo "The comparison passed the fast view at the slow corner."; exit 1; \
 	fi
-	@grep -E '^(PASS|FAIL)' $(CHECK_FLAT_BAD)/flat.rpt
-	@grep -q '^FAIL  slow    setup' $(CHECK_FLAT_BAD)/flat.rpt \
+	@grep -E '^(PASS|FAIL)' $(CHECK_FLAT_BAD)/$@/flat.rpt
+	@grep -q '^FAIL  slow    setup' $(CHECK_FLAT_BAD)/$@/flat.rpt \
 		|| { echo "The comparison failed, but not on setup."; exit 1; }
 	@echo "The comparison refused the fast view at the slow corner, as it should."
 

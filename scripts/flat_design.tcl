@@ -63,6 +63,38 @@ if {$view ne "model"} {
   }
 }
 
+# Constants at the tile pins
+# The top ties some tile inputs (the low residual bits of the column-0
+# tiles). Flat timing propagates those constants into the tile and drops
+# the paths that they block, which no view written for every context can
+# do. With CHECK_UNTIE=1 the tie cells that drive a tile pin are taken off
+# their nets in both runs, so that the comparison measures the view alone.
+if {[info exists ::env(CHECK_UNTIE)] && $::env(CHECK_UNTIE)} {
+  set untied 0
+  set untied_pins 0
+  foreach cell [get_cells -filter "ref_name =~ TIE*" *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      set tile_pins [lsearch -all -inline -glob [lmap load $loads {get_full_name $load}] u_tile_r*_c*/*]
+      if {[llength $tile_pins] == 0} {
+        continue
+      }
+      disconnect_pin [get_full_name $net] $pin
+      incr untied
+      incr untied_pins [llength $tile_pins]
+    }
+  }
+  if {$untied == 0} {
+    say "FAIL  CHECK_UNTIE is set, but no tie cell drives a tile pin"
+    exit 1
+  }
+  say "        $::env(CHECK_CORNER): $untied tie cells taken off $untied_pins tile pins"
+}
+
 # Doctored case
 # A bad-input target names a script of tests/cases here, which changes the
 # timed design before the check measures it.

@@ -84,7 +84,7 @@ lp-tile-floorplan-bad:
 # Every bad case whose input is a release 1.2 file runs again. The RTL cases
 # (four-state reset and synchronizer jitter) read the same files as in
 # release 1.1 and do not.
-LP_TOP_TARGETS := check-flat-timing check-flat-timing-bad check-flat-joint-bad check-flat-clock check-tile-hop-bad \
+LP_TOP_TARGETS := check-flat-timing check-flat-timing-untied check-flat-timing-untied-bad check-flat-timing-bad check-flat-joint-bad check-flat-clock check-tile-hop-bad \
 	check-top-skew-bad check-scan-shift check-scan-shift-bad check-x-reset check-slvt-final check-slvt-bad \
 	check-keepout-def check-keepout-bad check-keepout-gds check-keepout-gds-bad
 
