@@ -256,39 +256,60 @@ ci:
 	@mkdir -p $(CI)
 	@touch $(CI)/results
 	@date +%s > $(CI)/start
-	$(call ci_step,signoff-tile,,signoff run signoff/fxc_tile.toml -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(CI)/tile)
-	$(call ci_step,signoff-top,,signoff run signoff/fxc_top.toml -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(CI)/top)
 	$(call ci_step,eco-source,,$(MAKE) --no-print-directory synth-eco)
-	$(call ci_step,signoff-eco,eco-source,signoff run signoff/fxc_top_eco.toml -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) \
-		--out $(CI)/eco)
-	$(call ci_step,eco-bench-1.0,eco-source,$(MAKE) --no-print-directory check-eco-bench-1.0)
-	$(call ci_step,tile-place,,$(MAKE) --no-print-directory tile-place)
-	$(call ci_step,tile-gate,tile-place,$(MAKE) --no-print-directory tile-gate)
-	$(call ci_step,equivalence-tile,tile-place,$(MAKE) --no-print-directory equiv-tile)
-	$(call ci_step,early-tile,tile-place,signoff run signoff/fxc_tile.toml -j $(THREADS) \
-		--early $(TILE_BUILD)/place/fxc_tile.def --out $(CI)/tile.early)
-	$(call ci_step,early-top,,$(MAKE) --no-print-directory synth-top && signoff run signoff/fxc_top.toml \
-		-j $(THREADS) --early $(TOP_NETLIST) --out $(CI)/top.early)
-	$(call ci_step,early-eco,eco-source,signoff run signoff/fxc_top_eco.toml -j $(THREADS) --early $(ECO_NETLIST) \
-		--out $(CI)/eco.early)
-	$(call ci_step,check-floorplan,tile-place,$(MAKE) --no-print-directory check-floorplan)
-	$(call ci_step,check-floorplan-bad,tile-place,$(MAKE) --no-print-directory check-floorplan-bad)
-	$(call ci_step,signoff-tile-lp,,signoff run signoff/fxc_tile_lp.toml -j $(THREADS) --only $(CI_LP_CHECKS) \
-		--out $(CI)/tile_lp)
-	$(call ci_step,signoff-top-lp,eco-source,signoff run signoff/fxc_top_lp.toml -j $(THREADS) --only $(CI_LP_CHECKS) \
-		--out $(CI)/top_lp)
-	$(call ci_step,tile-lp-place,,$(MAKE) --no-print-directory tile-lp-place)
-	$(call ci_step,equivalence-tile-lp,tile-lp-place,$(MAKE) --no-print-directory equiv-tile-lp)
-	$(call ci_step,early-tile-lp,tile-lp-place,signoff run signoff/fxc_tile_lp.toml -j $(THREADS) \
-		--early $(TILE_LP_BUILD)/place/fxc_tile.def --out $(CI)/tile_lp.early)
-	$(call ci_step,early-top-lp,eco-source,signoff run signoff/fxc_top_lp.toml -j $(THREADS) --early $(ECO_NETLIST) \
-		--out $(CI)/top_lp.early)
-	$(call ci_step,check-floorplan-lp,tile-lp-place,$(MAKE) --no-print-directory check-floorplan-lp)
+	@pids=; for lane in $(CI_LANES); do $(MAKE) --no-print-directory $$lane & pids="$$pids $$!"; done; \
+	for pid in $$pids; do wait $$pid || echo "ci-lane FAIL" >> $(CI)/results; done
 	@echo "total $$(( $$(date +%s) - $$(cat $(CI)/start) )) s"
 	@passed=$$(grep -c ' PASS$$' $(CI)/results); \
 	failed=$$(grep -c ' FAIL$$' $(CI)/results); \
 	echo "$$passed passed, $$failed failed" | tee $(CI)/summary; \
 	[ $$failed -eq 0 ]
+
+# Lanes of independent steps, run side by side. A step that needs another
+# is in its lane, after it, or needs eco-source, which runs first. Each lane
+# is a make of its own without a job server, so that no flow inside a step
+# runs its stages in parallel. The sign-off steps take CI_THREADS cores each.
+CI_THREADS := 5
+CI_LANES := ci-lane-signoff ci-lane-eco ci-lane-tile ci-lane-lp
+
+.PHONY: $(CI_LANES)
+
+ci-lane-signoff:
+	$(call ci_step,signoff-tile,,signoff run signoff/fxc_tile.toml -j $(CI_THREADS) --only $(CI_SIGNOFF_CHECKS) \
+		--out $(CI)/tile)
+	$(call ci_step,signoff-top,,signoff run signoff/fxc_top.toml -j $(CI_THREADS) --only $(CI_SIGNOFF_CHECKS) \
+		--out $(CI)/top)
+	$(call ci_step,signoff-tile-lp,,signoff run signoff/fxc_tile_lp.toml -j $(CI_THREADS) --only $(CI_LP_CHECKS) \
+		--out $(CI)/tile_lp)
+
+ci-lane-eco:
+	$(call ci_step,signoff-eco,eco-source,signoff run signoff/fxc_top_eco.toml -j $(CI_THREADS) --only $(CI_SIGNOFF_CHECKS) \
+		--out $(CI)/eco)
+	$(call ci_step,early-eco,eco-source,signoff run signoff/fxc_top_eco.toml -j $(CI_THREADS) --early $(ECO_NETLIST) \
+		--out $(CI)/eco.early)
+	$(call ci_step,signoff-top-lp,eco-source,signoff run signoff/fxc_top_lp.toml -j $(CI_THREADS) --only $(CI_LP_CHECKS) \
+		--out $(CI)/top_lp)
+	$(call ci_step,early-top-lp,eco-source,signoff run signoff/fxc_top_lp.toml -j $(CI_THREADS) --early $(ECO_NETLIST) \
+		--out $(CI)/top_lp.early)
+
+ci-lane-tile:
+	$(call ci_step,tile-place,,$(MAKE) --no-print-directory tile-place)
+	$(call ci_step,tile-gate,tile-place,$(MAKE) --no-print-directory tile-gate)
+	$(call ci_step,equivalence-tile,tile-place,$(MAKE) --no-print-directory equiv-tile)
+	$(call ci_step,early-tile,tile-place,signoff run signoff/fxc_tile.toml -j $(CI_THREADS) \
+		--early $(TILE_BUILD)/place/fxc_tile.def --out $(CI)/tile.early)
+	$(call ci_step,check-floorplan,tile-place,$(MAKE) --no-print-directory check-floorplan)
+	$(call ci_step,check-floorplan-bad,tile-place,$(MAKE) --no-print-directory check-floorplan-bad)
+	$(call ci_step,early-top,,$(MAKE) --no-print-directory synth-top && signoff run signoff/fxc_top.toml \
+		-j $(CI_THREADS) --early $(TOP_NETLIST) --out $(CI)/top.early)
+
+ci-lane-lp:
+	$(call ci_step,eco-bench-1.0,eco-source,$(MAKE) --no-print-directory check-eco-bench-1.0)
+	$(call ci_step,tile-lp-place,,$(MAKE) --no-print-directory tile-lp-place)
+	$(call ci_step,equivalence-tile-lp,tile-lp-place,$(MAKE) --no-print-directory equiv-tile-lp)
+	$(call ci_step,early-tile-lp,tile-lp-place,signoff run signoff/fxc_tile_lp.toml -j $(CI_THREADS) \
+		--early $(TILE_LP_BUILD)/place/fxc_tile.def --out $(CI)/tile_lp.early)
+	$(call ci_step,check-floorplan-lp,tile-lp-place,$(MAKE) --no-print-directory check-floorplan-lp)
 
 # Pictures for the README
 # Reduced copies of the routed tops' and tiles' pictures, which the flows
