@@ -723,19 +723,23 @@ the checks cannot see or what no test within the bench's budget reaches.
      - ``fxc_top_lp_02``
    * - The tile's timing view is pessimistic by up to 37.7 ps at SS and
        25.2 ps at TT against flat timing on the setup of ``fres_in[9]``
-       and ``tres_in[9]`` of the column-0 tiles, over our 25 ps bound.
+       and ``tres_in[9]`` of the column-0 tiles, over our 25 ps bound. The
+       top ties those tiles' ``fres_in[8:0]`` and ``tres_in[8:0]`` low, and
+       flat timing drops the paths that the constants block; with the ties
+       taken off the view is within 23.5 ps at SS.
      - Chip timing through the views sees those inputs up to 38 ps late,
        which only costs margin. The block's own sign-off met setup by
        20.5 ps at SS.
-     - ``make check-lp-top``
+     - ``make check-lp-top``, ``runs/view_flat_1_2.rst``
    * - Sign-off's DRC deck runs on a sample of 10 µm windows, weighted to
        the densest. At release 1.2's tile, the default draw and six more
        seeds put all 66 windows through the deck. At release 1.2's top,
-       the default draw and one more seed covered 349 of the 1,161
-       windows, and 812 were not checked. All runs passed.
+       the default draw and eight more seeds covered 760 of the 1,161
+       windows, and 401 were not checked. All runs passed.
      - The inside of each tile instance is the layout checked in full at
        the tile. The chip's DRC over the merged GDS must cover the top's
-       own cells, channels and wiring in the other windows.
+       own cells, channels and wiring in the other windows, which
+       ``runs/drc_windows_1_2.rst`` maps.
      - ``fxc_tile_lp_01``, ``fxc_top_lp_01`` and their seeds
    * - Power and IR drop were run at the typical corner on one workload
        only.

@@ -110,13 +110,13 @@ parasitics.
 | Block clock skew, flat, SS / TT / FF | at most 100 ps | 18.2 / 17.3 / 20.4 ps | `make check-lp-top` |
 | Top's own register skew, flat, SS / TT / FF | our target 35 ps | 17.7 / 12.1 / 13.8 ps | `make check-lp-top` |
 | Mean clock arrival, tile to tile hop, flat, SS / TT / FF | at most 35 ps | 8.2 / 6.6 / 6.7 ps | `make check-lp-top` |
-| Tile view against flat timing, largest difference | within 25 ps | setup of inputs SS +37.7 ps (8 pins) and TT +25.2 ps (4 pins), open; FF +17.8 ps; hold and outputs within 23.5 ps | `make check-lp-top` |
+| Tile view against flat timing, largest difference | within 25 ps | setup of inputs SS +37.7 ps (8 pins) and TT +25.2 ps (4 pins), open; FF +17.8 ps; hold and outputs within 23.5 ps; with the top's ties taken off, within 23.5 / 17.0 / 13.1 ps at SS / TT / FF | `make check-lp-top`, `runs/view_flat_1_2.rst` |
 | Channels between tiles, keep-out | at most 10 um; nothing on M1 to M7 | 8.2 to 8.6 um; 60.05 x 179.28 um, nothing inside in the final DEF and GDS | `make check-lp-top` |
 | SLVT share of cells, routed: tile, top, block | at most 32% | 5.4%, 0.6%, 5.1% | `make check-lp-top` |
 | Scan chains | 4 per tile, 17 at the top | all 17 shift through the final netlists | `make check-lp-top` |
 | Control outputs known after reset, four-state | no X | none X on RTL and netlist | `make check-lp-top` |
 | Rebuilt release 1.1 | the same files | 18 of 18 equal | `make release-1.1`, release run |
-| DRC windows covered | tile all 66; top every window with cells or wires | tile 66 of 66 (default draw and seeds 1 to 6); top 349 of 1,161 (default draw and seed 1), all passing | `fxc_tile_lp_01`, `fxc_top_lp_01` and seeds |
+| DRC windows covered | tile all 66; top every window with cells or wires | tile 66 of 66 (default draw and seeds 1 to 6); top 760 of 1,161 (default draw and seeds 1 to 8), all passing; 401 not drawn | `runs/drc_windows_1_2.rst` |
 
 ## Open
 
@@ -129,19 +129,25 @@ parasitics.
   other sign-off check passes at both levels.
 - The tile's view against flat timing is +37.7 ps at SS (8 pins) and
   +25.2 ps at TT (4 pins) on the setup of `fres_in[9]` and `tres_in[9]` of
-  the four column-0 tiles, over our 25 ps bound, with the view pessimistic. The input buffer on those pins is a
-  BUFx6f where release 1.1 had a BUFx3. Listed in `tb/pending`.
+  the four column-0 tiles, over our 25 ps bound, with the view pessimistic.
+  The top ties `fres_in[8:0]` and `tres_in[8:0]` of those tiles low, and flat
+  timing drops the paths inside the tile that the constants block, which a
+  view written for every context keeps. With the ties taken off
+  (`make check-flat-timing-untied`) the view is within 23.5 ps at SS,
+  17.0 ps at TT and 13.1 ps at FF (`runs/view_flat_1_2.rst`). The check's
+  verdict stands, listed in `tb/pending`.
 - Hold at FF on the sample inputs stays +1.9 ps, since the top was not laid
   out again.
 - The hand-off of release 1.2 is built with `HANDOFF_UNSIGNED=1`, and its
   manifest says that neither level is signed off.
 - Sign-off's DRC runs on a sample of 10 um windows. The default draw and
   seeds 1 to 6 drew all 66 windows of release 1.2's tile. At the top the
-  default draw and seed 1 drew 349 of the 1,161 windows (each run takes
-  about an hour), and 812 were not drawn; `make drc-windows-lp` maps them
-  in `build/checks/drc_windows/fxc_top_lp.txt`. All runs passed. The inside
-  of each tile is checked in full at the tile, and the chip's DRC over the
-  merged GDS covers the rest.
+  default draw and seeds 1 to 8 drew 760 of the 1,161 windows (each run
+  takes one to two hours), and 401 were not drawn; each seed found fewer
+  new windows than the last (32 at seed 8). `runs/drc_windows_1_2.rst` maps
+  the windows not drawn. All runs passed. The inside of each tile is
+  checked in full at the tile, and the chip's DRC over the merged GDS must
+  cover the rest.
 - The levers that this release leaves: a threshold swap that undoes one cell
   at a time rather than a whole path, the top's clock tree and larger flops
   (bounds -0.62 and -0.14 mW, both need the frozen top to change), and RTL
@@ -179,7 +185,10 @@ checks at release 1.1's tile, 1.0 top and ECO top, the lock and design
 checks of release 1.2's tile and top (same RTL and bench), the ECO's bench
 on release 1.0's RTL, release 1.1's and release 1.2's tile through
 placement with the equivalence proof against the RTL, the early sign-off of
-every level and the floorplan and scan checks. Other targets:
+every level and the floorplan and scan checks. After the patched copy of the
+ECO's RTL is written, its steps run in four lanes side by side (sign-off of
+release 1.0 and 1.1's RTL, the ECO's and 1.2's tops, the tile's layout,
+release 1.2's tile), each sign-off step on 5 cores. Other targets:
 
 | Target | What it does |
 |---|---|
