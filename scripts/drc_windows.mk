@@ -17,7 +17,11 @@ DRC_WINDOWS_ECO_RUNS ?= $(BUILD)/signoff/fxc_top_eco $(sort $(wildcard $(BUILD)/
 DRC_WINDOWS_TILE_LP_DEF ?= $(BUILD)/fxc_tile_lp/final/fxc_tile.def
 DRC_WINDOWS_TILE_LP_RUNS ?= $(BUILD)/signoff/fxc_tile_lp $(sort $(wildcard $(BUILD)/signoff/fxc_tile_lp_seed*))
 DRC_WINDOWS_TOP_LP_DEF ?= $(BUILD)/fxc_top_lp/final/fxc_top.def
-DRC_WINDOWS_TOP_LP_RUNS ?= $(BUILD)/signoff/fxc_top_lp $(sort $(wildcard $(BUILD)/signoff/fxc_top_lp_seed*))
+DRC_WINDOWS_TOP_LP_RUNS ?= $(wildcard $(BUILD)/signoff/fxc_top_lp) \
+	$(shell ls -d $(BUILD)/signoff/fxc_top_lp_seed* 2>/dev/null | sort -V)
+# The 1.2 top's earlier runs, whose folders are gone, count as their record
+# maps them: each with the windows that it drew first.
+DRC_WINDOWS_TOP_LP_RECORDED ?= runs/drc_windows_1_2.rst
 
 # The tile's runs must together cover its die. The top's are reported as
 # they stand.
@@ -26,7 +30,7 @@ DRC_WINDOWS_TOP_FULL ?=
 
 .PHONY: drc-windows drc-windows-tile drc-windows-top drc-windows-eco drc-windows-lp drc-windows-tile-lp \
 	drc-windows-top-lp check-drc-windows-bad check-drc-windows-empty \
-	check-drc-windows-two-clips
+	check-drc-windows-two-clips check-drc-windows-recorded-bad
 
 drc_windows_need_python = test -x "$(DRC_WINDOWS_PYTHON)" || { echo "FAIL  no Python with klayout's module (PYTHON_EXE)"; exit 1; }
 
@@ -87,7 +91,8 @@ drc-windows-top-lp:
 	@$(drc_windows_need_python)
 	@mkdir -p $(DRC_WINDOWS_OUT)
 	@echo "DRC windows of release 1.2's fxc_top in $(DRC_WINDOWS_TOP_LP_RUNS)"
-	@$(call drc_windows,$(DRC_WINDOWS_TOP_LP_DEF),$(DRC_WINDOWS_TOP_LP_RUNS),$(DRC_WINDOWS_TOP_FULL),$(DRC_WINDOWS_OUT)/fxc_top_lp.txt); \
+	@$(call drc_windows,$(DRC_WINDOWS_TOP_LP_DEF),$(DRC_WINDOWS_TOP_LP_RUNS),$(DRC_WINDOWS_TOP_FULL) \
+		$(if $(DRC_WINDOWS_TOP_LP_RECORDED),--recorded $(DRC_WINDOWS_TOP_LP_RECORDED)),$(DRC_WINDOWS_OUT)/fxc_top_lp.txt); \
 	$(call drc_windows_verdict,$(DRC_WINDOWS_OUT)/fxc_top_lp.txt)
 
 # Bad inputs
@@ -97,7 +102,7 @@ DRC_WINDOWS_BAD_RUN ?= $(firstword $(DRC_WINDOWS_TILE_RUNS))
 
 check-drc-windows-bad:
 	@status=0; \
-	for target in check-drc-windows-empty check-drc-windows-two-clips; do \
+	for target in check-drc-windows-empty check-drc-windows-two-clips check-drc-windows-recorded-bad; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -128,3 +133,19 @@ check-drc-windows-two-clips:
 		&& grep -q '^FAIL  .*: window0\.gds: ' $(DRC_WINDOWS_BAD)/two_clips.txt \
 		|| { echo "The DRC window count failed, but not on the doctored clip alone."; exit 1; }
 	@echo "The DRC window count refused the clip that holds two windows, as it should."
+
+# A copy of the 1.2 top's record with one row of its map cut out
+check-drc-windows-recorded-bad:
+	@$(drc_windows_need_python)
+	@mkdir -p $(DRC_WINDOWS_BAD)
+	@awk '/^ +13  [0-9a-z.]+$$/ && !cut { cut = 1; next } { print }' $(DRC_WINDOWS_TOP_LP_RECORDED) \
+		> $(DRC_WINDOWS_BAD)/recorded_row_cut.rst
+	@cmp -s $(DRC_WINDOWS_TOP_LP_RECORDED) $(DRC_WINDOWS_BAD)/recorded_row_cut.rst \
+		&& { echo "The doctored record is the record itself."; exit 1; } || true
+	@if $(call drc_windows,$(DRC_WINDOWS_TOP_LP_DEF),,--recorded $(DRC_WINDOWS_BAD)/recorded_row_cut.rst,$(DRC_WINDOWS_BAD)/recorded.txt); then \
+	  echo "The DRC window count passed a record whose map lacks a row."; exit 1; \
+	fi
+	@grep '^FAIL' $(DRC_WINDOWS_BAD)/recorded.txt
+	@grep -q "^FAIL  .*: the map's rows are" $(DRC_WINDOWS_BAD)/recorded.txt \
+		|| { echo "The DRC window count failed, but not on the cut map."; exit 1; }
+	@echo "The DRC window count refused the record whose map lacks a row, as it should."

@@ -185,12 +185,74 @@ def coverage_map(grid, marked):
     return lines
 
 
+MAP_LINE = re.compile(r"^ {2,}(\d+) {2}([0-9a-z.]+)$")
+UNION_LINE = re.compile(r"union of (\d+) runs?: (\d+) of (\d+) windows drawn")
+RUN_LINE = re.compile(r"^ +([0-9a-z]) {2}(\S+): (\d+) drawn, (\d+) not drawn by an earlier run$")
+
+
+def recorded_runs(path, grid):
+    """Runs and the windows that each drew first, from the map that this script printed into a run record.
+
+    The record must hold one map of the die's rows and columns, north at the
+    top, and the list of the runs whose symbols the map uses."""
+    lines = Path(path).read_text().splitlines()
+    unions = [number for number, line in enumerate(lines)
+              if (found := UNION_LINE.search(line)) and int(found.group(3)) == len(grid)]
+    if len(unions) != 1:
+        raise Refused(f"{path}: {len(unions)} lists of runs over {len(grid)} windows, not one")
+    names = {}
+    for line in lines[unions[0] + 1:]:
+        found = RUN_LINE.match(line)
+        if not found:
+            break
+        names[found.group(1)] = (found.group(2), int(found.group(4)))
+    drawn = int(UNION_LINE.search(lines[unions[0]]).group(2))
+    maps = []
+    current = []
+    for line in lines + [""]:
+        found = MAP_LINE.match(line)
+        if found and len(found.group(2)) == grid.columns:
+            current.append((int(found.group(1)), found.group(2)))
+        else:
+            if current:
+                maps.append(current)
+            current = []
+    if len(maps) != 1:
+        raise Refused(f"{path}: {len(maps)} maps of {grid.columns} columns, not one")
+    rows = maps[0]
+    if [row for row, _ in rows] != list(reversed(range(grid.rows))):
+        raise Refused(f"{path}: the map's rows are {[row for row, _ in rows]}, "
+                      f"not {grid.rows - 1} down to 0")
+    first = {}
+    for row, marks in rows:
+        for column, mark in enumerate(marks):
+            if mark != ".":
+                first.setdefault(mark, set()).add((column, row))
+    symbols = "123456789abcdefghijklmnopqrstuvwxyz"
+    used = sorted(first, key=symbols.index)
+    if used != list(symbols[:len(used)]):
+        raise Refused(f"{path}: the map's symbols are {''.join(used)}, not a run of 1 onwards")
+    runs = []
+    for symbol in used:
+        if symbol not in names:
+            raise Refused(f"{path}: no run named for symbol {symbol}")
+        name, new = names[symbol]
+        if new != len(first[symbol]):
+            raise Refused(f"{path}: run {symbol} drew {new} windows first, the map gives it {len(first[symbol])}")
+        runs.append((name if name.startswith("recorded:") else f"recorded:{name}", first[symbol]))
+    if len(names) != len(used) or sum(len(windows) for _, windows in runs) != drawn:
+        raise Refused(f"{path}: {len(names)} runs listed and {drawn} windows drawn, "
+                      f"the map has {len(used)} runs and {sum(len(windows) for _, windows in runs)} windows")
+    return runs
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="the level's final DEF, for its die")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--full", action="store_true", help="fail unless the runs together drew every window")
-    parser.add_argument("runs", nargs="+", metavar="[NAME=]FOLDER", help="sign-off out folders")
+    parser.add_argument("--recorded", help="a run record whose map gives the windows that earlier runs drew first")
+    parser.add_argument("runs", nargs="*", metavar="[NAME=]FOLDER", help="sign-off out folders")
     args = parser.parse_args()
 
     try:
@@ -204,9 +266,25 @@ def main():
     print("Windows are (column, row) from the south-west corner and boxes x0 y0 x1 y1 in um. The last column")
     print(f"counts a clip's shapes that miss its window grown by {HALO_UM} um, that miss the next best, and in all.")
 
-    # Clips of each run
+    # Windows of earlier runs whose folders are gone, as their record maps
+    # them. Each recorded run holds only the windows that it drew first.
     failed = False
     runs = []
+    if args.recorded:
+        try:
+            runs = recorded_runs(args.recorded, grid)
+        except (OSError, Refused) as error:
+            print(f"FAIL  {error}")
+            return 1
+        print()
+        print(f"{args.recorded}: {sum(len(windows) for _, windows in runs)} windows drawn by {len(runs)} recorded runs "
+              "(a recorded run counts only the windows that it drew first)")
+    recorded = len(runs)
+    if not runs and not args.runs:
+        print("FAIL  no runs and no record")
+        return 1
+
+    # Clips of each run
     with ProcessPoolExecutor(max_workers=args.jobs) as pool:
         for argument in args.runs:
             name, _, folder = argument.rpartition("=")
@@ -268,7 +346,7 @@ def main():
     if args.full and missing:
         print(f"FAIL  drc windows: {len(missing)} of {len(grid)} windows of {design} never drawn")
         return 1
-    clips = sum(len(windows) for _, windows in runs)
+    clips = sum(len(windows) for _, windows in runs[recorded:])
     plural = "run" if len(runs) == 1 else "runs"
     print(f"PASS  drc windows: {clips} clips placed, {len(union)} of {len(grid)} windows of {design} drawn "
           f"by {len(runs)} {plural}, {len(missing)} never drawn")
