@@ -58,6 +58,7 @@ TILE_CTS_VARS = LAYER_PARASITICS_FILE CTS_[A-Z_]+ SKIP_CTS_REPAIR_TIMING POST_CT
 	SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 TILE_ROUTE_VARS = FASTROUTE_TCL [A-Z_]*ROUTE[A-Z_]* FILL_CELLS
 TILE_VIEW_VARS = TYPICAL_LIB_FILES
+TILE_ECO_VARS = TILE_CONTEXT_[A-Z_]+
 
 # Results of a stage and of every later one
 # $(1) first stage number, 2 (floorplan) to 6 (final report)
@@ -69,7 +70,8 @@ $(TILE_STAMPS)/netlist.sum: $(TILE_NETLIST) FORCE
 
 $(TILE_STAMPS)/floorplan.sum: FORCE
 	$(call content_stamp,$(addprefix $(TILE_SCRIPTS)/,$(TILE_FLOORPLAN_SCRIPTS)),\
-		$(call tile_other_settings,$(TILE_PLACE_VARS) $(TILE_CTS_VARS) $(TILE_ROUTE_VARS) $(TILE_VIEW_VARS)))
+		$(call tile_other_settings,$(TILE_PLACE_VARS) $(TILE_CTS_VARS) $(TILE_ROUTE_VARS) $(TILE_VIEW_VARS) \
+		$(TILE_ECO_VARS)))
 
 $(TILE_STAMPS)/place.sum: FORCE
 	$(call content_stamp,$(addprefix $(TILE_SCRIPTS)/,scan_stitch.tcl flow_procs.tcl),$(call tile_settings,$(TILE_PLACE_VARS)))
@@ -82,7 +84,7 @@ $(TILE_STAMPS)/route.sum: FORCE
 	$(call content_stamp,$(TILE_SCRIPTS)/tile_grt.tcl,$(call tile_settings,$(TILE_ROUTE_VARS)))
 
 $(TILE_STAMPS)/eco.sum: FORCE
-	$(call content_stamp,$(addprefix $(TILE_SCRIPTS)/,$(TILE_ECO_SCRIPTS)),)
+	$(call content_stamp,$(addprefix $(TILE_SCRIPTS)/,$(TILE_ECO_SCRIPTS)),$(call tile_settings,$(TILE_ECO_VARS)))
 
 $(TILE_STAMPS)/views.sum: FORCE
 	$(call content_stamp,$(TILE_SCRIPTS)/tile_views.tcl,$(TILE_VIEW_CORNERS) $(call tile_settings,$(TILE_VIEW_VARS)))

@@ -16,7 +16,7 @@ TILE_LP_MAKE = $(MAKE) --no-print-directory TILE_BUILD=$(TILE_LP_BUILD) TILE_CON
 	SYNTH_POWER=$(TILE_LP_POWER) EQCHECK_TILE=$(TILE_LP_BUILD)/eqcheck/place \
 	TILE_FLOORPLAN_SCRIPTS='tile_floorplan_fixed.tcl tile_floorplan.tcl scan_swap.tcl tile_pdn.tcl tile_pins.tcl' \
 	TILE_CTS_SCRIPTS='tile_rc.tcl tile_cts_power.tcl tile_cts.tcl flow_procs.tcl' \
-	TILE_ECO_SCRIPTS='tile_eco_power.tcl tile_eco.tcl power_procs.tcl flow_procs.tcl'
+	TILE_ECO_SCRIPTS='tile_eco_power.tcl tile_eco.tcl power_procs.tcl tile_context.tcl flow_procs.tcl'
 
 .PHONY: synth-tile-lp tile-lp tile-lp-place check-tile-lp-layout equiv-tile-lp check-floorplan-lp
 

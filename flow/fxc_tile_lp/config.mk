@@ -88,6 +88,17 @@ export HOLD_SLACK_MARGIN = 10
 export TILE_POWER_SETUP_MARGIN = 15
 export TILE_POWER_HOLD_MARGIN = 10
 
+# Inputs that the top ties low
+# The top ties bits 8 to 0 of fres_in and tres_in low in the column-0 tiles.
+# An input whose worst path runs through logic that those constants block
+# reads late in the tile's view against flat timing at the top, where our
+# bound is 25 ps. On the routed tile the cells that only such a path uses
+# take faster twins until the difference is 15 ps or no twin is left, which
+# leaves the rest of the bound to the top's wires.
+export TILE_CONTEXT_TIED_BUSES = fres_in tres_in
+export TILE_CONTEXT_TIED_BITS = 0 8
+export TILE_CONTEXT_LIMIT = 15
+
 # Global route
 # The layer adjustments follow the placed trial route's congestion map.
 export FASTROUTE_TCL = $(TILE_SCRIPTS)/tile_grt.tcl
