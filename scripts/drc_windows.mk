@@ -22,6 +22,12 @@ DRC_WINDOWS_TOP_LP_RUNS ?= $(wildcard $(BUILD)/signoff/fxc_top_lp) \
 # The 1.2 top's earlier runs, whose folders are gone, count as their record
 # maps them: each with the windows that it drew first.
 DRC_WINDOWS_TOP_LP_RECORDED ?= runs/drc_windows_1_2.rst
+# Two OR2 cells of the 1.2 tile took their SLVT twins after those runs
+# (TILE_CONTEXT_* in flow/fxc_tile_lp/config.mk). The windows that hold
+# them in any tile count as not drawn by the recorded runs.
+DRC_WINDOWS_TOP_LP_STALE_CELLS ?= _32822_ _37182_
+DRC_WINDOWS_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+drc_windows_stale = $(if $(1),--stale-macro-def $(DRC_WINDOWS_TILE_LP_DEF) --stale-cells $(1) --lef $(DRC_WINDOWS_LEFS))
 
 # The tile's runs must together cover its die. The top's are reported as
 # they stand.
@@ -30,7 +36,7 @@ DRC_WINDOWS_TOP_FULL ?=
 
 .PHONY: drc-windows drc-windows-tile drc-windows-top drc-windows-eco drc-windows-lp drc-windows-tile-lp \
 	drc-windows-top-lp check-drc-windows-bad check-drc-windows-empty \
-	check-drc-windows-two-clips check-drc-windows-recorded-bad
+	check-drc-windows-two-clips check-drc-windows-recorded-bad check-drc-windows-stale-bad
 
 drc_windows_need_python = test -x "$(DRC_WINDOWS_PYTHON)" || { echo "FAIL  no Python with klayout's module (PYTHON_EXE)"; exit 1; }
 
@@ -92,7 +98,8 @@ drc-windows-top-lp:
 	@mkdir -p $(DRC_WINDOWS_OUT)
 	@echo "DRC windows of release 1.2's fxc_top in $(DRC_WINDOWS_TOP_LP_RUNS)"
 	@$(call drc_windows,$(DRC_WINDOWS_TOP_LP_DEF),$(DRC_WINDOWS_TOP_LP_RUNS),$(DRC_WINDOWS_TOP_FULL) \
-		$(if $(DRC_WINDOWS_TOP_LP_RECORDED),--recorded $(DRC_WINDOWS_TOP_LP_RECORDED)),$(DRC_WINDOWS_OUT)/fxc_top_lp.txt); \
+		$(if $(DRC_WINDOWS_TOP_LP_RECORDED),--recorded $(DRC_WINDOWS_TOP_LP_RECORDED)) \
+		$(call drc_windows_stale,$(DRC_WINDOWS_TOP_LP_STALE_CELLS)),$(DRC_WINDOWS_OUT)/fxc_top_lp.txt); \
 	$(call drc_windows_verdict,$(DRC_WINDOWS_OUT)/fxc_top_lp.txt)
 
 # Bad inputs
@@ -102,7 +109,8 @@ DRC_WINDOWS_BAD_RUN ?= $(firstword $(DRC_WINDOWS_TILE_RUNS))
 
 check-drc-windows-bad:
 	@status=0; \
-	for target in check-drc-windows-empty check-drc-windows-two-clips check-drc-windows-recorded-bad; do \
+	for target in check-drc-windows-empty check-drc-windows-two-clips check-drc-windows-recorded-bad \
+	    check-drc-windows-stale-bad; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -149,3 +157,16 @@ check-drc-windows-recorded-bad:
 	@grep -q "^FAIL  .*: the map's rows are" $(DRC_WINDOWS_BAD)/recorded.txt \
 		|| { echo "The DRC window count failed, but not on the cut map."; exit 1; }
 	@echo "The DRC window count refused the record whose map lacks a row, as it should."
+
+# A changed cell that the tile does not hold
+check-drc-windows-stale-bad:
+	@$(drc_windows_need_python)
+	@mkdir -p $(DRC_WINDOWS_BAD)
+	@if $(call drc_windows,$(DRC_WINDOWS_TOP_LP_DEF),,--recorded $(DRC_WINDOWS_TOP_LP_RECORDED) \
+	    $(call drc_windows_stale,$(DRC_WINDOWS_TOP_LP_STALE_CELLS) no_such_cell),$(DRC_WINDOWS_BAD)/stale.txt); then \
+	  echo "The DRC window count passed a changed cell that the tile does not hold."; exit 1; \
+	fi
+	@grep '^FAIL' $(DRC_WINDOWS_BAD)/stale.txt
+	@grep -q '^FAIL  no cell no_such_cell in ' $(DRC_WINDOWS_BAD)/stale.txt \
+		|| { echo "The DRC window count failed, but not on the unknown cell."; exit 1; }
+	@echo "The DRC window count refused a changed cell that the tile does not hold, as it should."

@@ -246,12 +246,98 @@ def recorded_runs(path, grid):
     return runs
 
 
+def lef_sizes(paths):
+    """Width and height of each macro in the LEF files, in um."""
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    name = words[1]
+                elif words[:1] == ["SIZE"] and name:
+                    sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def def_components(path, names=None, master=None):
+    """Components of a DEF by name: master, origin in um, orientation. Only the names given, or the master's."""
+    found = {}
+    units = None
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.replace("(", " ").replace(")", " ").split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            elif words[:1] == ["COMPONENTS"]:
+                inside = True
+            elif words[:2] == ["END", "COMPONENTS"]:
+                break
+            elif inside and words[:1] == ["-"]:
+                if (names is not None and words[1] not in names) or (master is not None and words[2] != master):
+                    continue
+                for place in ("PLACED", "FIXED"):
+                    if place in words:
+                        at = words.index(place)
+                        found[words[1]] = (words[2], int(words[at + 1]) / units, int(words[at + 2]) / units,
+                                           words[at + 3])
+    return found
+
+
+def place_box(box, origin, orientation, size):
+    """A box in a macro's frame placed at origin with a DEF orientation, for N, S, FN and FS."""
+    x0, y0, x1, y1 = box
+    width, height = size
+    if orientation in ("FN", "S"):
+        x0, x1 = width - x1, width - x0
+    if orientation in ("FS", "S"):
+        y0, y1 = height - y1, height - y0
+    if orientation not in ("N", "S", "FN", "FS"):
+        raise Refused(f"orientation {orientation} is not handled")
+    return (origin[0] + x0, origin[1] + y0, origin[0] + x1, origin[1] + y1)
+
+
+def stale_windows(grid, level_def, macro_def, cells, lefs):
+    """Windows of the level whose drawn content holds a cell of the macro that changed, in every instance."""
+    macro, macro_die = die_from_def(macro_def)
+    sizes = lef_sizes(lefs)
+    changed = def_components(macro_def, names=set(cells))
+    missing = sorted(set(cells) - set(changed))
+    if missing:
+        raise Refused(f"no cell {', '.join(missing)} in {macro_def}")
+    boxes = []
+    for name, (master, x, y, orientation) in changed.items():
+        if master not in sizes:
+            raise Refused(f"no size of {master} in the LEF files")
+        width, height = sizes[master]
+        cell = place_box((0, 0, width, height), (0, 0), orientation, (width, height))
+        boxes.append((x + cell[0], y + cell[1], x + cell[2], y + cell[3]))
+    instances = def_components(level_def, master=macro)
+    if not instances:
+        raise Refused(f"no instance of {macro} in {level_def}")
+    size = (macro_die[2] - macro_die[0], macro_die[3] - macro_die[1])
+    stale = set()
+    for instance, (_, x, y, orientation) in instances.items():
+        for box in boxes:
+            x0, y0, x1, y1 = place_box(box, (x, y), orientation, size)
+            for window in grid.all():
+                wx0, wy0, wx1, wy1 = grid.box(*window)
+                if x0 <= wx1 + HALO_UM and x1 >= wx0 - HALO_UM and y0 <= wy1 + HALO_UM and y1 >= wy0 - HALO_UM:
+                    stale.add(window)
+    return stale, len(instances)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="the level's final DEF, for its die")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--full", action="store_true", help="fail unless the runs together drew every window")
     parser.add_argument("--recorded", help="a run record whose map gives the windows that earlier runs drew first")
+    parser.add_argument("--stale-macro-def", help="a macro's final DEF, whose --stale-cells changed after the recorded runs")
+    parser.add_argument("--stale-cells", nargs="+", default=[], metavar="CELL")
+    parser.add_argument("--lef", nargs="+", default=[], help="the cells' LEF files, for their sizes")
     parser.add_argument("runs", nargs="*", metavar="[NAME=]FOLDER", help="sign-off out folders")
     args = parser.parse_args()
 
@@ -279,6 +365,22 @@ def main():
         print()
         print(f"{args.recorded}: {sum(len(windows) for _, windows in runs)} windows drawn by {len(runs)} recorded runs "
               "(a recorded run counts only the windows that it drew first)")
+
+        # A window that holds a cell changed since the recorded runs counts
+        # as not drawn by them
+        if args.stale_cells:
+            try:
+                stale, instances = stale_windows(grid, args.def_file, args.stale_macro_def, args.stale_cells, args.lef)
+            except (OSError, Refused) as error:
+                print(f"FAIL  {error}")
+                return 1
+            dropped = sum(len(windows & stale) for _, windows in runs)
+            runs = [(name, windows - stale) for name, windows in runs]
+            print(f"{len(args.stale_cells)} cells of {args.stale_macro_def} changed since the recorded runs, "
+                  f"in {instances} instances: {len(stale)} windows hold them, {dropped} of those drawn by a recorded run "
+                  "now count as not drawn")
+            for window in sorted(stale, key=lambda item: (item[1], item[0])):
+                print(f"  stale {fmt_window(grid, window)}")
     recorded = len(runs)
     if not runs and not args.runs:
         print("FAIL  no runs and no record")
