@@ -721,16 +721,6 @@ the checks cannot see or what no test within the bench's budget reaches.
      - The chip's power budget must take 151.8 mW a copy, 5.2 mW under
        release 1.1's.
      - ``fxc_top_lp_02``
-   * - The tile's timing view is pessimistic by up to 37.7 ps at SS and
-       25.2 ps at TT against flat timing on the setup of ``fres_in[9]``
-       and ``tres_in[9]`` of the column-0 tiles, over our 25 ps bound. The
-       top ties those tiles' ``fres_in[8:0]`` and ``tres_in[8:0]`` low, and
-       flat timing drops the paths that the constants block; with the ties
-       taken off the view is within 23.5 ps at SS.
-     - Chip timing through the views sees those inputs up to 38 ps late,
-       which only costs margin. The block's own sign-off met setup by
-       20.5 ps at SS.
-     - ``make check-lp-top``, ``runs/view_flat_1_2.rst``
    * - Sign-off's DRC deck runs on a sample of 10 µm windows, weighted to
        the densest. At release 1.2's tile, the default draw and six more
        seeds put all 66 windows through the deck. At release 1.2's top,

@@ -30,7 +30,7 @@ fxc_tile_lp,excepted_endpoints,0
 fxc_tile_lp,exceptions,2
 fxc_tile_lp,hold_slack_ns,0.009555
 fxc_tile_lp,period_ns,1
-fxc_tile_lp,power_mw,11.8211
+fxc_tile_lp,power_mw,11.8214
 fxc_tile_lp,setup_slack_ns,0.016428
 fxc_tile_lp,synth_cells,19972
 fxc_tile_lp,timed_endpoints,9140
@@ -87,7 +87,7 @@ fxc_top_lp,exceptions,15
 fxc_top_lp,hold_slack_ns,0.001871
 fxc_top_lp,max_delays_ns,15
 fxc_top_lp,period_ns,1
-fxc_top_lp,power_mw,151.801
+fxc_top_lp,power_mw,151.804
 fxc_top_lp,setup_slack_ns,0.020462
 fxc_top_lp,synth_cells,10393
 fxc_top_lp,timed_endpoints,22468

@@ -90,10 +90,10 @@ taken off, and the comparison refused it (SS setup of inputs -381.1 ps,
 What stands
 -----------
 
-``check-flat-timing`` keeps its verdict: it fails at SS and TT, and its row
-stays in ``tb/pending`` with this cause. The untied run does not replace
-it; it shows that the difference comes from the top's constants and not
-from the view. For chip timing that uses the views, the column-0 tiles'
+On the release run's files ``check-flat-timing`` keeps its verdict: it
+fails at SS and TT. The untied run does not replace it; it shows that the
+difference comes from the top's constants and not from the view. The
+repair below closes it in the tile. For chip timing that uses the views, the column-0 tiles'
 ``fres_in[9]`` and ``tres_in[9]`` read up to 37.7 ps late at SS, which costs
 margin only (the block's setup at SS is +20.5 ps in sign-off, which times
 the layout flat).
@@ -108,3 +108,52 @@ load is 178.1 ps at FF and 336.8 ps at SS, so the fast view carries the
 fast delays. The slow view written again in a session of its own, from the
 working build (whose three views equal the release run's byte for byte),
 equals the release's to within 0.01 ps in every table.
+
+The repair in the tile
+----------------------
+
+The view keeps the path through the OR2 because some context may drive
+``fres_in[8]``, and it must. What the tile can do is make that path no
+longer than the one that the constants leave. Since commit 6aa739a the
+routed tile's power stage (``flow/scripts/tile_context.tcl``, settings
+``TILE_CONTEXT_*`` in ``flow/fxc_tile_lp/config.mk``) times every input
+with and without the top's constants. Where the constants move an input's
+worst setup slack by more than 15 ps, the cells that only the free worst
+path uses take their faster twin of the same footprint, a step at a time,
+until the difference is 15 ps or no twin is left; a step that would take
+hold under the stage's 10 ps is taken back. In the tile alone, at SS:
+
+.. code-block:: text
+
+   Tied inputs: 18; inputs read over 15 ps late in the view: 2
+     fres_in[9]: 38.4 ps late before, 22.6 ps after, 1 cells faster (_32822_ OR2x2_ASAP7_75t_SL)
+     tres_in[9]: 39.4 ps late before, 20.5 ps after, 1 cells faster (_37182_ OR2x2_ASAP7_75t_SL)
+   Context repair: 2 cells faster, setup 15.0 ps, hold 9.7 ps
+
+Both OR2 cells went from RVT to SLVT. The AO332 behind them is shared with
+the path through C2, so nothing else can close the rest. No cell moved, the
+abstract LEF is unchanged, the top's DEF is the same byte for byte, and the
+tile's power at TT rose from 11.8211 to 11.8214 mW.
+
+The record runs ``fxc_tile_lp_03`` and ``fxc_top_lp_03`` (``make signoff
+RECORD=1``, ``runs/fxc_top_lp_03.rst``) then passed ``check-flat-timing``
+at every corner, with the top's ties on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Largest difference, all 2,008 tile pins
+     - ``fres_in[9]`` and ``tres_in[9]`` of the column-0 tiles
+   * - SS
+     - +23.5 ps at ``u_tile_r0_c1/scan_in[3]`` (setup), +23.4 ps (hold)
+     - +21.8 ps at ``u_tile_r1_c0/fres_in[9]`` (was +37.7)
+   * - TT
+     - +17.0 ps (setup), +17.1 ps (hold)
+     - +15.7 ps at ``u_tile_r3_c0/fres_in[9]`` (was +25.2)
+   * - FF
+     - +13.1 ps (setup), +13.2 ps (hold)
+     - +12.0 ps at ``u_tile_r1_c0/fres_in[9]`` (was +17.8)
+
+The row of ``check-flat-timing`` left ``tb/pending``. The scan inputs now
+set the largest difference, as they do with the ties taken off.
