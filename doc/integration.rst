@@ -14,7 +14,9 @@ south part of an east column.
 
 Release 1.2 is the block to integrate. It is release 1.1 with lower power
 and the same function, pins and outline: the tile was synthesized for
-power and laid out again at release 1.1's outline and pins, and the top is
+power and laid out again at release 1.1's outline and pins (with two cells
+made faster so that its timing view agrees with flat timing where the top
+ties inputs low), and the top is
 release 1.1's routed top with other threshold voltages in 2,407 of its
 cells and release 1.2's tile inside. Sign-off's frozen check holds the
 top's ports, pins, pin order, outline, clock tree and placement to release
@@ -30,7 +32,7 @@ an exponent below 3 is refused (Configuration software).
 Every figure here names the run that made it. Rows of release 1.0 come
 from ``fxc_top_19`` and ``fxc_tile_10`` (commit f67dd74), rows of release
 1.1 from ``fxc_top_eco_02`` and ``fxc_tile_12``, and rows of release 1.2
-from ``fxc_top_lp_02`` and ``fxc_tile_lp_02``. Chip integration must take
+from ``fxc_top_lp_04`` and ``fxc_tile_lp_04``. Chip integration must take
 its figures from the release it builds on.
 
 
@@ -560,12 +562,12 @@ their drops add:
    * - tile grid (M1 to M5)
      - 1%
      - 0.21% (VDD), 0.24% (VSS)
-     - ``fxc_tile_lp_02``
+     - ``fxc_tile_lp_04``
      - its M5 supply pins
    * - top grid (M1 to M9)
      - 2%
      - 1.45% (VDD), 1.15% (VSS)
-     - ``fxc_top_lp_02``
+     - ``fxc_top_lp_04``
      - the bump sites above
    * - sum
      - 3%
@@ -589,11 +591,11 @@ block at its own power figure, so it rests on the tile's abstract.
    * - block, twelve tiles included, TT, workload
      - 151.8 mW, 216.9 mA
      - 216.9 mA returned
-     - ``fxc_top_lp_02``
+     - ``fxc_top_lp_04``
    * - each tile, measured on tile 0 in the same workload
      - 11.82 mW
      -
-     - ``fxc_tile_lp_02``
+     - ``fxc_tile_lp_04``
    * - leakage of the block at SS (0.63 V, 100 °C) on the same activity
      - 1.94 mW, 3.09 mA
      - 3.09 mA returned
@@ -720,7 +722,7 @@ the checks cannot see or what no test within the bench's budget reaches.
        attempts (``runs/fxc_tile_lp_01.rst``).
      - The chip's power budget must take 151.8 mW a copy, 5.2 mW under
        release 1.1's.
-     - ``fxc_top_lp_02``
+     - ``fxc_top_lp_04``
    * - Sign-off's DRC deck runs on a sample of 10 µm windows, weighted to
        the densest. At release 1.2's tile, the default draw and six more
        seeds put all 66 windows through the deck. At release 1.2's top,

@@ -67,6 +67,8 @@ timing alone, which stands in ``tb/pending``:
 The cause, found after the release, is the top's tie cells on the low bits
 of those tiles' inputs, which flat timing carries into the tile; with them
 taken off, the same files agree within 23.5 ps (``runs/view_flat_1_2.rst``).
+A repair in the tile then closed it, and the release was run again
+(``runs/fxc_top_lp_04.rst``).
 
 Every other check of the top passed: flat clock (block skew 18.2 ps at SS,
 top registers 17.7 ps, tile hops 8.2 ps), scan shift through all 17

@@ -37,3 +37,7 @@ fxc_tile_lp_01,2026-12-21,fxc_tile_lp,28164f4,sign-off,16.4,0,9.6,0,0,3106.6,"re
 fxc_top_lp_01,2026-12-21,fxc_top_lp,28164f4,sign-off,20.5,0,1.9,0,0,3473.2,"release 1.2 top: release 1.1's ECO top with 16 faster and 2,391 slower threshold twins and release 1.2's tile; frozen 0 added, removed or moved; SIGNOFF OPEN on power_mw 151.80 against 141.3 and on the tile's verdict; run with --record"
 fxc_tile_lp_02,2026-12-21,fxc_tile_lp,b98828a,sign-off,16.4,0,9.6,0,0,3106.6,"release 1.2: make signoff RELEASE=1 from a clean clone; SIGNOFF FAIL under the release bars on the open power goal alone (11.821 mW against 11.0, 27 passed); figures equal to fxc_tile_lp_01"
 fxc_top_lp_02,2026-12-21,fxc_top_lp,b98828a,sign-off,20.5,0,1.9,0,0,3473.2,"release 1.2: make signoff RELEASE=1 from a clean clone (107 min); SIGNOFF FAIL under the release bars on the open power goal (151.80 mW against 141.3) and the tile's verdict (29 passed); frozen 0 changes; hand-off built unsigned; release 1.1 rebuilt 18 of 18 equal"
+fxc_tile_lp_03,2026-12-21,fxc_tile_lp,6aa739a,sign-off,16.4,0,9.6,0,0,3106.6,"release 1.2 tile after the context repair (two OR2 cells on the paths that the top's constants block take SLVT); SIGNOFF OPEN on power_mw 11.821 against 11.0 alone; run with --record"
+fxc_top_lp_03,2026-12-21,fxc_top_lp,6aa739a,sign-off,20.5,0,1.9,0,0,3473.2,"release 1.2 top with the repaired tile, DEF unchanged; SIGNOFF OPEN on power_mw 151.80 against 141.3 and the tile's verdict; view against flat timing now within 23.5 ps at every corner; run with --record"
+fxc_tile_lp_04,2026-12-21,fxc_tile_lp,0fa1a99,sign-off,16.4,0,9.6,0,0,3106.6,"release 1.2 after the context repair: make signoff RELEASE=1 from a clean clone; SIGNOFF FAIL under the release bars on the open power goal alone (11.821 mW against 11.0, 27 passed); figures equal to fxc_tile_lp_03"
+fxc_top_lp_04,2026-12-21,fxc_top_lp,0fa1a99,sign-off,20.5,0,1.9,0,0,3473.2,"release 1.2 after the context repair: make signoff RELEASE=1 from a clean clone (82 min); SIGNOFF FAIL under the release bars on the open power goal (151.80 mW against 141.3) and the tile's verdict (29 passed); every own check passes; hand-off built unsigned; release 1.1 rebuilt 18 of 18 equal"

@@ -13,14 +13,16 @@ error units, the packet port and parser, reset and scan.
 
 ## Release 1.2
 
-Release 1.2 is commit b98828a (tag `v1.2`), a power respin of release 1.1 for a drop-in replacement: the
+Release 1.2 is commit 0fa1a99 (tag `v1.2`), a power respin of release 1.1 for a drop-in replacement: the
 same RTL (release 1.1's patched copy), the same ports, pins, outline,
 keep-out, straps and bumps, and abstracts equal to release 1.1's byte for
 byte. Its power at TT on the workload is 151.80 mW against release 1.1's
 156.96 mW (-3.3%). The goal of release 1.2 was 10% less, at most 141.3 mW
 for the block and 11.0 mW for the tile. Three attempts at the tile missed it
 (`runs/fxc_tile_lp_01.rst`), and both goals stand open in `tb/pending`, so
-release 1.2 is not signed off.
+release 1.2 is not signed off. A first release run, of commit b98828a
+(`runs/fxc_top_lp_02.rst`), also failed our view against flat timing; the
+tile's context repair below closed that.
 
 What changed against release 1.1:
 
@@ -29,6 +31,13 @@ What changed against release 1.1:
   and its routed cells take slower threshold voltages wherever setup keeps
   15 ps at SS and hold keeps its 10 ps (7,179 cells). SLVT cells went from
   2,907 to 1,147.
+- In the column-0 tiles the top ties `fres_in[8:0]` and `tres_in[8:0]`
+  low, and flat timing drops the tile's paths that those constants block.
+  The routed tile's power stage times every input with and without them,
+  and the two OR2 cells that only the blocked paths from `fres_in[9]` and
+  `tres_in[9]` use take SLVT twins, so that the view reads those inputs
+  within 21.8 ps of flat timing at SS instead of 37.7 ps
+  (`runs/view_flat_1_2.rst`). The tile then has 1,149 SLVT cells.
 - The top (`fxc_top_lp`, `make top-lp`) is release 1.1's routed ECO top with
   release 1.2's tile: 16 cells on one path take a faster twin to meet the
   new tile's outputs, and 2,391 take a slower one. Sign-off's frozen check
@@ -37,7 +46,7 @@ What changed against release 1.1:
 - Nothing else: bench, model and workload are release 1.1's and locked.
 
 Power at TT on the workload, in mW (`make power-report`, sign-off runs
-`fxc_tile_12`/`fxc_top_eco_02` and `fxc_tile_lp_02`/`fxc_top_lp_02`;
+`fxc_tile_12`/`fxc_top_eco_02` and `fxc_tile_lp_03`/`fxc_top_lp_03`;
 release 1.1's split in `runs/power_1_1.rst`):
 
 | | Release 1.1 | Release 1.2 | Change |
@@ -76,41 +85,41 @@ release 1.0 commit f67dd74 (tag `v1.0`, `runs/fxc_top_19.rst`). The routed
 ## Targets and results
 
 Figures come from the release run, one `make signoff RELEASE=1` from a
-clean clone of commit b98828a (`runs/fxc_top_lp_02.rst`): the sign-off runs
-`fxc_tile_lp_02` and `fxc_top_lp_02` and our own checks on the same build,
-unless the row names another run. The record runs `fxc_tile_lp_01` and
-`fxc_top_lp_01` gave the same figures. Timing is at SS (0.63 V, 100 C) or FF with 5% OCV,
+clean clone of commit 0fa1a99 (`runs/fxc_top_lp_04.rst`): the sign-off runs
+`fxc_tile_lp_04` and `fxc_top_lp_04` and our own checks on the same build,
+unless the row names another run. The record runs `fxc_tile_lp_03` and
+`fxc_top_lp_03` (`runs/fxc_top_lp_03.rst`) gave the same figures. Timing is at SS (0.63 V, 100 C) or FF with 5% OCV,
 25 ps of setup and 8 ps of hold uncertainty, on sign-off's extracted
 parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Block power, TT, workload (goal) | at most 141.3 mW | 151.80 mW, open | `fxc_top_lp_02` |
-| Tile power, TT, workload (goal) | at most 11.0 mW | 11.821 mW, open | `fxc_tile_lp_02` |
-| Throughput, cancelled samples per pair per 1,000 cycles | at least 1,000 | 1,000 | `fxc_top_lp_02` (bench `workload`) |
-| Sample to cancelled sample | at most 13 cycles | 9 | `fxc_top_lp_02` |
-| Final decision to farthest coefficient update | at most 17 cycles | 16 | `fxc_top_lp_02` |
-| Residual crosstalk at s = 8, first to last of ten windows | fall of at least 20 dB | 34.6 dB | `fxc_top_lp_02` (bench `convergence`) |
-| STEP with *s* of 0, 1 or 2 | illegal | refused, as in release 1.1 | `fxc_top_lp_02` (bench `step_range`) |
-| Tile cells (24 taps) | plan 25,000, ceiling 50,000 | 19,972 | `fxc_tile_lp_02` |
+| Block power, TT, workload (goal) | at most 141.3 mW | 151.80 mW, open | `fxc_top_lp_04` |
+| Tile power, TT, workload (goal) | at most 11.0 mW | 11.821 mW, open | `fxc_tile_lp_04` |
+| Throughput, cancelled samples per pair per 1,000 cycles | at least 1,000 | 1,000 | `fxc_top_lp_04` (bench `workload`) |
+| Sample to cancelled sample | at most 13 cycles | 9 | `fxc_top_lp_04` |
+| Final decision to farthest coefficient update | at most 17 cycles | 16 | `fxc_top_lp_04` |
+| Residual crosstalk at s = 8, first to last of ten windows | fall of at least 20 dB | 34.6 dB | `fxc_top_lp_04` (bench `convergence`) |
+| STEP with *s* of 0, 1 or 2 | illegal | refused, as in release 1.1 | `fxc_top_lp_04` (bench `step_range`) |
+| Tile cells (24 taps) | plan 25,000, ceiling 50,000 | 19,972 | `fxc_tile_lp_04` |
 | Tile outline, pins, abstract | release 1.1's | 103.68 x 51.84 um; abstract LEF equal byte for byte | `make check-abstract` |
 | Block outline, pins, abstract | release 1.1's | 428.81 x 267.84 um; abstract LEF equal byte for byte | `make check-abstract` |
-| Top against release 1.1's routed top ([frozen]) | ports, pins, pin order, outline, clock tree, placement, logic kept; no cell added, removed or moved, no net routed again | 0 changes; 2,384 cells resized (threshold twins) | `fxc_top_lp_02` |
-| Tile setup slack, SS / FF | at least 0 | +16.4 / +173.0 ps | `fxc_tile_lp_02` |
-| Tile hold slack, SS / FF | at least 0 | +28.0 / +9.6 ps | `fxc_tile_lp_02` |
+| Top against release 1.1's routed top ([frozen]) | ports, pins, pin order, outline, clock tree, placement, logic kept; no cell added, removed or moved, no net routed again | 0 changes; 2,384 cells resized (threshold twins) | `fxc_top_lp_04` |
+| Tile setup slack, SS / FF | at least 0 | +16.4 / +173.0 ps | `fxc_tile_lp_04` |
+| Tile hold slack, SS / FF | at least 0 | +28.0 / +9.6 ps | `fxc_tile_lp_04` |
 | Tile clock insertion / skew, SS | at most 350 / 80 ps | 153.5 / 8.2 ps | `make check-lp-tile` |
 | Tile declared against extracted latency | within 15 ps | within 0.1 ps at SS, TT and FF | `make check-lp-tile` |
-| Tile routed utilization | 55 to 65% | 59.4% | `fxc_tile_lp_02` |
-| Tile static IR drop | at most 1% | 0.21% (VDD), 0.24% (VSS) | `fxc_tile_lp_02` |
-| Top setup slack, SS / FF | at least 0 | +20.5 / +293.4 ps | `fxc_top_lp_02` |
-| Top hold slack, SS / FF | at least 0 | +24.5 / +1.9 ps (as in release 1.1) | `fxc_top_lp_02` |
-| Top router violations, DRC markers beyond a stock block's | none | 0, 0 | `fxc_top_lp_02` |
-| Static IR drop, top's grid, from bumps every 50 um | at most 2% | 1.45% (VDD), 1.15% (VSS) | `fxc_top_lp_02` |
+| Tile routed utilization | 55 to 65% | 59.4% | `fxc_tile_lp_04` |
+| Tile static IR drop | at most 1% | 0.21% (VDD), 0.24% (VSS) | `fxc_tile_lp_04` |
+| Top setup slack, SS / FF | at least 0 | +20.5 / +293.4 ps | `fxc_top_lp_04` |
+| Top hold slack, SS / FF | at least 0 | +24.5 / +1.9 ps (as in release 1.1) | `fxc_top_lp_04` |
+| Top router violations, DRC markers beyond a stock block's | none | 0, 0 | `fxc_top_lp_04` |
+| Static IR drop, top's grid, from bumps every 50 um | at most 2% | 1.45% (VDD), 1.15% (VSS) | `fxc_top_lp_04` |
 | Block clock insertion, flat, SS | at most 600 ps | 376.6 ps | `make check-lp-top` |
 | Block clock skew, flat, SS / TT / FF | at most 100 ps | 18.2 / 17.3 / 20.4 ps | `make check-lp-top` |
 | Top's own register skew, flat, SS / TT / FF | our target 35 ps | 17.7 / 12.1 / 13.8 ps | `make check-lp-top` |
 | Mean clock arrival, tile to tile hop, flat, SS / TT / FF | at most 35 ps | 8.2 / 6.6 / 6.7 ps | `make check-lp-top` |
-| Tile view against flat timing, largest difference | within 25 ps | setup of inputs SS +37.7 ps (8 pins) and TT +25.2 ps (4 pins), open; FF +17.8 ps; hold and outputs within 23.5 ps; with the top's ties taken off, within 23.5 / 17.0 / 13.1 ps at SS / TT / FF | `make check-lp-top`, `runs/view_flat_1_2.rst` |
+| Tile view against flat timing, largest difference | within 25 ps | 23.5 / 17.0 / 13.1 ps at SS / TT / FF (at `scan_in[3]`); `fres_in[9]` of the column-0 tiles 21.8 ps at SS (37.7 ps before the context repair) | `make check-lp-top`, `runs/view_flat_1_2.rst` |
 | Channels between tiles, keep-out | at most 10 um; nothing on M1 to M7 | 8.2 to 8.6 um; 60.05 x 179.28 um, nothing inside in the final DEF and GDS | `make check-lp-top` |
 | SLVT share of cells, routed: tile, top, block | at most 32% | 5.4%, 0.6%, 5.1% | `make check-lp-top` |
 | Scan chains | 4 per tile, 17 at the top | all 17 shift through the final netlists | `make check-lp-top` |
@@ -127,15 +136,6 @@ parasitics.
   rows stand in `tb/pending`, so neither level ends SIGNOFF PASS: the tile is
   OPEN on its goal, and the top on its goal and on the tile's verdict. Every
   other sign-off check passes at both levels.
-- The tile's view against flat timing is +37.7 ps at SS (8 pins) and
-  +25.2 ps at TT (4 pins) on the setup of `fres_in[9]` and `tres_in[9]` of
-  the four column-0 tiles, over our 25 ps bound, with the view pessimistic.
-  The top ties `fres_in[8:0]` and `tres_in[8:0]` of those tiles low, and flat
-  timing drops the paths inside the tile that the constants block, which a
-  view written for every context keeps. With the ties taken off
-  (`make check-flat-timing-untied`) the view is within 23.5 ps at SS,
-  17.0 ps at TT and 13.1 ps at FF (`runs/view_flat_1_2.rst`). The check's
-  verdict stands, listed in `tb/pending`.
 - Hold at FF on the sample inputs stays +1.9 ps, since the top was not laid
   out again.
 - The hand-off of release 1.2 is built with `HANDOFF_UNSIGNED=1`, and its
