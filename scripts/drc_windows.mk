@@ -22,10 +22,11 @@ DRC_WINDOWS_TOP_LP_RUNS ?= $(wildcard $(BUILD)/signoff/fxc_top_lp) \
 # The 1.2 top's earlier runs, whose folders are gone, count as their record
 # maps them: each with the windows that it drew first.
 DRC_WINDOWS_TOP_LP_RECORDED ?= runs/drc_windows_1_2.rst
-# Two OR2 cells of the 1.2 tile took their SLVT twins after those runs
-# (TILE_CONTEXT_* in flow/fxc_tile_lp/config.mk). The windows that hold
-# them in any tile count as not drawn by the recorded runs.
-DRC_WINDOWS_TOP_LP_STALE_CELLS ?= _32822_ _37182_
+# Cells of the 1.2 tile changed after the recorded runs: the windows that
+# hold them in any tile count as not drawn by those runs. The record's map
+# already leaves out the windows of the two OR2 cells that the context
+# repair changed (_32822_ and _37182_), so none is named here now.
+DRC_WINDOWS_TOP_LP_STALE_CELLS ?=
 DRC_WINDOWS_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
 drc_windows_stale = $(if $(1),--stale-macro-def $(DRC_WINDOWS_TILE_LP_DEF) --stale-cells $(1) --lef $(DRC_WINDOWS_LEFS))
 
@@ -41,7 +42,8 @@ DRC_WINDOWS_TOP_FULL ?=
 drc_windows_need_python = test -x "$(DRC_WINDOWS_PYTHON)" || { echo "FAIL  no Python with klayout's module (PYTHON_EXE)"; exit 1; }
 
 # $(1) DEF, $(2) runs, $(3) options, $(4) report
-drc_windows = $(DRC_WINDOWS_PYTHON) -B scripts/drc_windows.py --jobs $(DRC_WINDOWS_JOBS) --def $(1) $(3) $(2) > $(4) 2>&1
+# Runs go after --, since --lef and --stale-cells take lists
+drc_windows = $(DRC_WINDOWS_PYTHON) -B scripts/drc_windows.py --jobs $(DRC_WINDOWS_JOBS) --def $(1) $(3) -- $(2) > $(4) 2>&1
 
 # Prints the report's summary and fails on a non-zero exit or a report
 # without a verdict. Follows the command whose exit it judges.
@@ -81,7 +83,8 @@ drc-windows-eco:
 # Release 1.2's tile and top
 drc-windows-lp:
 	@status=0; \
-	for target in drc-windows-tile-lp drc-windows-top-lp; do \
+	for target in drc-windows-tile-lp drc-windows-top-lp check-drc-windows-recorded-bad \
+	    check-drc-windows-stale-bad; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -109,8 +112,7 @@ DRC_WINDOWS_BAD_RUN ?= $(firstword $(DRC_WINDOWS_TILE_RUNS))
 
 check-drc-windows-bad:
 	@status=0; \
-	for target in check-drc-windows-empty check-drc-windows-two-clips check-drc-windows-recorded-bad \
-	    check-drc-windows-stale-bad; do \
+	for target in check-drc-windows-empty check-drc-windows-two-clips; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status

@@ -228,21 +228,23 @@ def recorded_runs(path, grid):
         for column, mark in enumerate(marks):
             if mark != ".":
                 first.setdefault(mark, set()).add((column, row))
+    # A run that drew no window first has no symbol in the map
     symbols = "123456789abcdefghijklmnopqrstuvwxyz"
-    used = sorted(first, key=symbols.index)
-    if used != list(symbols[:len(used)]):
-        raise Refused(f"{path}: the map's symbols are {''.join(used)}, not a run of 1 onwards")
+    listed = sorted(names, key=symbols.index)
+    if listed != list(symbols[:len(listed)]):
+        raise Refused(f"{path}: the runs listed are {''.join(listed)}, not a run of 1 onwards")
+    unlisted = sorted(set(first) - set(names))
+    if unlisted:
+        raise Refused(f"{path}: no run named for symbol {''.join(unlisted)}")
     runs = []
-    for symbol in used:
-        if symbol not in names:
-            raise Refused(f"{path}: no run named for symbol {symbol}")
+    for symbol in listed:
         name, new = names[symbol]
-        if new != len(first[symbol]):
-            raise Refused(f"{path}: run {symbol} drew {new} windows first, the map gives it {len(first[symbol])}")
-        runs.append((name if name.startswith("recorded:") else f"recorded:{name}", first[symbol]))
-    if len(names) != len(used) or sum(len(windows) for _, windows in runs) != drawn:
-        raise Refused(f"{path}: {len(names)} runs listed and {drawn} windows drawn, "
-                      f"the map has {len(used)} runs and {sum(len(windows) for _, windows in runs)} windows")
+        windows = first.get(symbol, set())
+        if new != len(windows):
+            raise Refused(f"{path}: run {symbol} drew {new} windows first, the map gives it {len(windows)}")
+        runs.append((name if name.startswith("recorded:") else f"recorded:{name}", windows))
+    if sum(len(windows) for _, windows in runs) != drawn:
+        raise Refused(f"{path}: {drawn} windows drawn, the map has {sum(len(windows) for _, windows in runs)}")
     return runs
 
 
