@@ -724,15 +724,16 @@ the checks cannot see or what no test within the bench's budget reaches.
        release 1.1's.
      - ``fxc_top_lp_04``
    * - Sign-off's DRC deck runs on a sample of 10 µm windows, weighted to
-       the densest. At release 1.2's tile, the default draw and six more
+       the densest. At release 1.2's tile, the default draw and five more
        seeds put all 66 windows through the deck. At release 1.2's top,
-       the default draw and eight more seeds covered 760 of the 1,161
-       windows, and 401 were not checked. All runs passed.
+       fifteen runs covered 875 of the 1,161 windows, and 286 were not
+       checked. All runs passed.
      - The inside of each tile instance is the layout checked in full at
        the tile. The chip's DRC over the merged GDS must cover the top's
        own cells, channels and wiring in the other windows, which
        ``runs/drc_windows_1_2.rst`` maps.
-     - ``fxc_tile_lp_01``, ``fxc_top_lp_01`` and their seeds
+     - ``fxc_tile_lp_03``, ``fxc_top_lp_03``, ``fxc_top_lp_04`` and
+       their seeds
    * - Power and IR drop were run at the typical corner on one workload
        only.
      - The chip's power budget needs its own margin for other corners and

@@ -84,8 +84,9 @@ DRC windows
 -----------
 
 The tile's GDS changed in two cells, so its 66 windows were drawn again:
-the default draw of ``fxc_tile_lp_03`` and seeds 1 to 6 (``signoff run
-signoff/fxc_tile_lp.toml --only drc --seed N -j 3``), all passing. At the
+the default draw of ``fxc_tile_lp_03`` and seeds 1 to 5 (``signoff run
+signoff/fxc_tile_lp.toml --only drc --seed N -j 3``) drew all 66, all
+passing. At the
 top, the windows that hold the two cells in any of the twelve tiles no
 longer count as drawn by the earlier runs (``make drc-windows-top-lp``,
 ``runs/drc_windows_1_2.rst``).

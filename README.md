@@ -125,7 +125,7 @@ parasitics.
 | Scan chains | 4 per tile, 17 at the top | all 17 shift through the final netlists | `make check-lp-top` |
 | Control outputs known after reset, four-state | no X | none X on RTL and netlist | `make check-lp-top` |
 | Rebuilt release 1.1 | the same files | 18 of 18 equal | `make release-1.1`, release run |
-| DRC windows covered | tile all 66; top every window with cells or wires | tile 66 of 66 (default draw and seeds 1 to 6); top 760 of 1,161 (default draw and seeds 1 to 8), all passing; 401 not drawn | `runs/drc_windows_1_2.rst` |
+| DRC windows covered | tile all 66; top every window with cells or wires | tile 66 of 66 on the repaired tile (default draw and seeds 1 to 5); top 875 of 1,161 on the layout it now has, all passing; 286 not drawn | `runs/drc_windows_1_2.rst` |
 
 ## Open
 
@@ -140,14 +140,14 @@ parasitics.
   out again.
 - The hand-off of release 1.2 is built with `HANDOFF_UNSIGNED=1`, and its
   manifest says that neither level is signed off.
-- Sign-off's DRC runs on a sample of 10 um windows. The default draw and
-  seeds 1 to 6 drew all 66 windows of release 1.2's tile. At the top the
-  default draw and seeds 1 to 8 drew 760 of the 1,161 windows (each run
-  takes one to two hours), and 401 were not drawn; each seed found fewer
-  new windows than the last (32 at seed 8). `runs/drc_windows_1_2.rst` maps
-  the windows not drawn. All runs passed. The inside of each tile is
-  checked in full at the tile, and the chip's DRC over the merged GDS must
-  cover the rest.
+- Sign-off's DRC runs on a sample of 10 um windows. All 66 windows of
+  release 1.2's tile were drawn, on the tile before and after its context
+  repair. At the top, fifteen runs (nine before the repair, less the 27
+  windows that hold the two changed cells, and six after it) drew 875 of
+  the 1,161 windows, all passing, and 286 were not drawn; each seed finds
+  about 30 new windows. `runs/drc_windows_1_2.rst` maps the windows not
+  drawn. The inside of each tile is checked in full at the tile, and the
+  chip's DRC over the merged GDS must cover the rest.
 - The levers that this release leaves: a threshold swap that undoes one cell
   at a time rather than a whole path, the top's clock tree and larger flops
   (bounds -0.62 and -0.14 mW, both need the frozen top to change), and RTL
