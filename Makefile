@@ -148,14 +148,8 @@ endif
 include scripts/checks.mk
 include scripts/layout_checks.mk
 
-# Release 1.1 ECO sources
-include eco/eco.mk
-
-# Release 1.1 rebuilt, and pin compatibility with it
-include scripts/release.mk
-
-# Own checks of release 1.2's tile and top
-include scripts/lp_checks.mk
+# Own checks of the routed tile and top
+include scripts/final_checks.mk
 
 # Windows that sign-off's sampled DRC has covered
 include scripts/drc_windows.mk
@@ -164,16 +158,12 @@ include scripts/drc_windows.mk
 include scripts/power.mk
 
 # Full sign-off
-# Release 1.2: every level from the RTL to GDS, then the sign-off runs of
-# release 1.2's tile and top, our own checks and reports on both, and the
-# hand-off views. The top starts from the release 1.1 ECO top, so release
-# 1.1's tile, release 1.0's top and the ECO are laid out on the way, as they
-# were released; make release-1.1 holds them to release 1.1's files. The
-# 1.1 tile goes first and in a make of its own, because the 1.0 top's
-# synthesis times the tiles by its view when the view exists. The tile goes first,
-# since the top reads its views and its verdict. Each step runs after an
-# earlier failure too, unless a step it needs failed, and the summary
-# lists what failed. Steps on one line run side by side.
+# Every level from the RTL to GDS, then the sign-off runs of the tile and
+# the top, our own checks and reports on both, and the hand-off views. The
+# tile goes first, since the top's synthesis times the tiles by its view and
+# the top's run reads its verdict. Each step runs after an earlier failure
+# too, unless a step it needs failed, and the summary lists what failed.
+# Steps on one line run side by side.
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 
 # RECORD=1 writes the runs' figures to runs/signoff.csv, to be committed
@@ -193,18 +183,17 @@ signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@touch $(SIGNOFF_LOGS)/results
-	@$(call signoff_step,tile-layout,,$(MAKE) --no-print-directory tile-lp)
-	@( $(call signoff_step,tile-signoff,tile-layout,signoff run signoff/fxc_tile_lp.toml -j $(THREADS) $(SIGNOFF_RECORD) \
-		--out $(BUILD)/signoff/fxc_tile_lp) ) & \
-	( $(call signoff_step,tile-checks,tile-layout,$(MAKE) --no-print-directory check-lp-tile); \
-	  $(call signoff_step,top-layout,tile-layout,$(MAKE) --no-print-directory tile-views && \
-		$(MAKE) --no-print-directory synth-eco top-lp top-lp-picture) ) & \
+	@$(call signoff_step,tile-layout,,$(MAKE) --no-print-directory tile-views tile-picture)
+	@( $(call signoff_step,tile-signoff,tile-layout,signoff run signoff/fxc_tile.toml -j $(THREADS) $(SIGNOFF_RECORD) \
+		--out $(BUILD)/signoff/fxc_tile) ) & \
+	( $(call signoff_step,tile-checks,tile-layout,$(MAKE) --no-print-directory check-final-tile); \
+	  $(call signoff_step,top-layout,tile-layout,$(MAKE) --no-print-directory synth-top && \
+		$(MAKE) --no-print-directory top-picture) ) & \
 	wait
-	@$(call signoff_step,top-signoff,tile-layout top-layout,signoff run signoff/fxc_top_lp.toml \
-		-j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/fxc_top_lp)
-	@( $(call signoff_step,top-checks,top-layout,$(MAKE) --no-print-directory -k check-lp-top report-lp) ) & \
-	( $(call signoff_step,handoff,top-layout,$(MAKE) --no-print-directory handoff abstract-1.1 check-abstract \
-		HANDOFF_UNSIGNED=$(HANDOFF_UNSIGNED)) ) & \
+	@$(call signoff_step,top-signoff,tile-layout top-layout,signoff run signoff/fxc_top.toml \
+		-j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/fxc_top)
+	@( $(call signoff_step,top-checks,top-layout,$(MAKE) --no-print-directory -k check-final-top report-final) ) & \
+	( $(call signoff_step,handoff,top-layout,$(MAKE) --no-print-directory handoff HANDOFF_UNSIGNED=$(HANDOFF_UNSIGNED)) ) & \
 	wait
 	@passed=$$(grep -c ' PASS$$' $(SIGNOFF_LOGS)/results); \
 	failed=$$(grep -c ' FAIL$$' $(SIGNOFF_LOGS)/results); \
@@ -233,9 +222,6 @@ endef
 # step fails without running.
 CI := $(BUILD)/ci
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
-# Release 1.2's levels have release 1.1's RTL, bench and patched copy, whose
-# bench, coverage and mutants the steps above run already.
-CI_LP_CHECKS := lock,design
 
 # $(1) step, $(2) the step it needs or nothing, $(3) command
 define ci_step
@@ -256,7 +242,6 @@ ci:
 	@mkdir -p $(CI)
 	@touch $(CI)/results
 	@date +%s > $(CI)/start
-	$(call ci_step,eco-source,,$(MAKE) --no-print-directory synth-eco)
 	@pids=; for lane in $(CI_LANES); do $(MAKE) --no-print-directory $$lane & pids="$$pids $$!"; done; \
 	for pid in $$pids; do wait $$pid || echo "ci-lane FAIL" >> $(CI)/results; done
 	@echo "total $$(( $$(date +%s) - $$(cat $(CI)/start) )) s"
@@ -266,33 +251,25 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Lanes of independent steps, run side by side. A step that needs another
-# is in its lane, after it, or needs eco-source, which runs first. Each lane
-# is a make of its own without a job server, so that no flow inside a step
-# runs its stages in parallel. The sign-off steps take CI_THREADS cores each.
+# is in its lane, after it. Each lane is a make of its own without a job
+# server, so that no flow inside a step runs its stages in parallel. The
+# sign-off steps take CI_THREADS cores each.
 CI_THREADS := 5
-CI_LANES := ci-lane-signoff ci-lane-eco ci-lane-tile ci-lane-lp
+CI_LANES := ci-lane-tile-signoff ci-lane-top-signoff ci-lane-layout
 
 .PHONY: $(CI_LANES)
 
-ci-lane-signoff:
+ci-lane-tile-signoff:
 	$(call ci_step,signoff-tile,,signoff run signoff/fxc_tile.toml -j $(CI_THREADS) --only $(CI_SIGNOFF_CHECKS) \
 		--out $(CI)/tile)
+	$(call ci_step,sim,,$(MAKE) --no-print-directory sim)
+	$(call ci_step,check-sim-bad,sim,$(MAKE) --no-print-directory check-cs-hold-bad)
+
+ci-lane-top-signoff:
 	$(call ci_step,signoff-top,,signoff run signoff/fxc_top.toml -j $(CI_THREADS) --only $(CI_SIGNOFF_CHECKS) \
 		--out $(CI)/top)
-	$(call ci_step,signoff-tile-lp,,signoff run signoff/fxc_tile_lp.toml -j $(CI_THREADS) --only $(CI_LP_CHECKS) \
-		--out $(CI)/tile_lp)
 
-ci-lane-eco:
-	$(call ci_step,signoff-eco,eco-source,signoff run signoff/fxc_top_eco.toml -j $(CI_THREADS) --only $(CI_SIGNOFF_CHECKS) \
-		--out $(CI)/eco)
-	$(call ci_step,early-eco,eco-source,signoff run signoff/fxc_top_eco.toml -j $(CI_THREADS) --early $(ECO_NETLIST) \
-		--out $(CI)/eco.early)
-	$(call ci_step,signoff-top-lp,eco-source,signoff run signoff/fxc_top_lp.toml -j $(CI_THREADS) --only $(CI_LP_CHECKS) \
-		--out $(CI)/top_lp)
-	$(call ci_step,early-top-lp,eco-source,signoff run signoff/fxc_top_lp.toml -j $(CI_THREADS) --early $(ECO_NETLIST) \
-		--out $(CI)/top_lp.early)
-
-ci-lane-tile:
+ci-lane-layout:
 	$(call ci_step,tile-place,,$(MAKE) --no-print-directory tile-place)
 	$(call ci_step,tile-gate,tile-place,$(MAKE) --no-print-directory tile-gate)
 	$(call ci_step,equivalence-tile,tile-place,$(MAKE) --no-print-directory equiv-tile)
@@ -303,25 +280,12 @@ ci-lane-tile:
 	$(call ci_step,early-top,,$(MAKE) --no-print-directory synth-top && signoff run signoff/fxc_top.toml \
 		-j $(CI_THREADS) --early $(TOP_NETLIST) --out $(CI)/top.early)
 
-ci-lane-lp:
-	$(call ci_step,eco-bench-1.0,eco-source,$(MAKE) --no-print-directory check-eco-bench-1.0)
-	$(call ci_step,tile-lp-place,,$(MAKE) --no-print-directory tile-lp-place)
-	$(call ci_step,equivalence-tile-lp,tile-lp-place,$(MAKE) --no-print-directory equiv-tile-lp)
-	$(call ci_step,early-tile-lp,tile-lp-place,signoff run signoff/fxc_tile_lp.toml -j $(CI_THREADS) \
-		--early $(TILE_LP_BUILD)/place/fxc_tile.def --out $(CI)/tile_lp.early)
-	$(call ci_step,check-floorplan-lp,tile-lp-place,$(MAKE) --no-print-directory check-floorplan-lp)
-
 # Pictures for the README
-# Reduced copies of the routed tops' and tiles' pictures, which the flows
-# write (make top-picture, eco-picture, tile-picture, tile-lp,
-# top-lp-picture). The README shows them.
+# Reduced copies of the routed top's and tile's pictures, which the flows
+# write (make top-picture, tile-picture). The README shows them.
 DOC_PICTURE_WIDTH := 720
 
 doc/images/fxc_top_%.png: $(BUILD)/fxc_top/pictures/fxc_top_%.png
-	mkdir -p $(@D)
-	convert $< -resize $(DOC_PICTURE_WIDTH)x $@
-
-doc/images/fxc_top_eco_%.png: $(BUILD)/fxc_top_eco/pictures/fxc_top_eco_%.png
 	mkdir -p $(@D)
 	convert $< -resize $(DOC_PICTURE_WIDTH)x $@
 
@@ -329,13 +293,4 @@ doc/images/fxc_tile_%.png: $(BUILD)/fxc_tile/pictures/fxc_tile_%.png
 	mkdir -p $(@D)
 	convert $< -resize $(DOC_PICTURE_WIDTH)x $@
 
-doc/images/fxc_tile_lp_%.png: $(BUILD)/fxc_tile_lp/pictures/fxc_tile_%.png
-	mkdir -p $(@D)
-	convert $< -resize $(DOC_PICTURE_WIDTH)x $@
-
-doc/images/fxc_top_lp_%.png: $(BUILD)/fxc_top_lp/pictures/fxc_top_lp_%.png
-	mkdir -p $(@D)
-	convert $< -resize $(DOC_PICTURE_WIDTH)x $@
-
-doc-pictures: doc/images/fxc_top_final.png doc/images/fxc_tile_final.png doc/images/fxc_top_eco_final.png \
-	doc/images/fxc_tile_lp_final.png doc/images/fxc_top_lp_final.png
+doc-pictures: doc/images/fxc_top_final.png doc/images/fxc_tile_final.png

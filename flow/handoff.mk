@@ -14,15 +14,12 @@ HANDOFF_TIMER = $(TILE_VIEW_EXE)
 HANDOFF_CORNERS := slow typical fast
 
 # Final files
-# Release 1.2 hands off the tile and top of its power recovery, signed off
-# as fxc_tile_lp and fxc_top_lp.
-HANDOFF_TILE_FINAL ?= $(BUILD)/fxc_tile_lp/final
-HANDOFF_TILE_VIEWS ?= $(BUILD)/fxc_tile_lp/views
-HANDOFF_TILE_SIGNOFF ?= fxc_tile_lp
-HANDOFF_TOP_FINAL ?= $(BUILD)/fxc_top_lp/final
-HANDOFF_TOP_SIGNOFF ?= fxc_top_lp
-HANDOFF_RELEASE ?= 1.2: release 1.1 with power recovery in the tile and the top, the same RTL and pins \
-	(runs/fxc_tile_lp_*.rst, runs/fxc_top_lp_*.rst)
+HANDOFF_TILE_FINAL ?= $(BUILD)/fxc_tile/final
+HANDOFF_TILE_VIEWS ?= $(BUILD)/fxc_tile/views
+HANDOFF_TILE_SIGNOFF ?= fxc_tile
+HANDOFF_TOP_FINAL ?= $(BUILD)/fxc_top/final
+HANDOFF_TOP_SIGNOFF ?= fxc_top
+HANDOFF_RELEASE ?= 2.0: 20 taps a tile, and cs_data held through a core reset (runs/fxc_tile_*.rst, runs/fxc_top_*.rst)
 HANDOFF_INPUTS := $(HANDOFF_TILE_FINAL)/fxc_tile.gds $(HANDOFF_TILE_FINAL)/fxc_tile.v $(HANDOFF_TILE_FINAL)/fxc_tile.spef \
 	$(HANDOFF_TILE_VIEWS)/fxc_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_VIEWS)/fxc_tile_$(corner).lib) \
 	$(foreach name,gds v spef odb def,$(HANDOFF_TOP_FINAL)/fxc_top.$(name)) \
@@ -100,7 +97,7 @@ handoff:
 	if [ -n "$$missing" ]; then \
 	  echo "FAIL  the hand-off is built from the final files of both levels, and these are missing or empty:"; \
 	  printf '        %s\n' $$missing; \
-	  echo "      make tile-lp and make top-lp write them. make handoff runs no layout stage."; \
+	  echo "      make tile-views and make top-eco write them. make handoff runs no layout stage."; \
 	  exit 1; \
 	fi
 	@test -n "$(PNR_EXE)" || { echo "FAIL  the router is not installed, and it writes the block's abstract"; exit 1; }
@@ -150,7 +147,7 @@ handoff:
 # of its own, with the same slack at every port. A session that stops
 # without a verdict fails.
 HANDOFF_TOP_DEF ?= $(HANDOFF_TOP_FINAL)/fxc_top.def
-HANDOFF_KEEP_OUT_DEF ?= $(TOP_LP_RESULTS)/6_final.odb.def
+HANDOFF_KEEP_OUT_DEF ?= $(TOP_ECO_RESULTS)/6_final.odb.def
 handoff_path = $(abspath $(HANDOFF))
 HANDOFF_COPY = $(HANDOFF_CHECK)/folder
 handoff_copy_path = $(abspath $(HANDOFF_COPY))

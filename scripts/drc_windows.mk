@@ -11,38 +11,21 @@ DRC_WINDOWS_OUT ?= $(BUILD)/checks/drc_windows
 DRC_WINDOWS_TILE_DEF ?= $(BUILD)/fxc_tile/final/fxc_tile.def
 DRC_WINDOWS_TILE_RUNS ?= $(BUILD)/signoff/fxc_tile $(sort $(wildcard $(BUILD)/signoff/fxc_tile_seed*))
 DRC_WINDOWS_TOP_DEF ?= $(BUILD)/fxc_top/final/fxc_top.def
-DRC_WINDOWS_TOP_RUNS ?= $(BUILD)/signoff/fxc_top $(sort $(wildcard $(BUILD)/signoff/fxc_top_seed*))
-DRC_WINDOWS_ECO_DEF ?= $(BUILD)/fxc_top_eco/final/fxc_top.def
-DRC_WINDOWS_ECO_RUNS ?= $(BUILD)/signoff/fxc_top_eco $(sort $(wildcard $(BUILD)/signoff/fxc_top_eco_seed*))
-DRC_WINDOWS_TILE_LP_DEF ?= $(BUILD)/fxc_tile_lp/final/fxc_tile.def
-DRC_WINDOWS_TILE_LP_RUNS ?= $(BUILD)/signoff/fxc_tile_lp $(sort $(wildcard $(BUILD)/signoff/fxc_tile_lp_seed*))
-DRC_WINDOWS_TOP_LP_DEF ?= $(BUILD)/fxc_top_lp/final/fxc_top.def
-DRC_WINDOWS_TOP_LP_RUNS ?= $(wildcard $(BUILD)/signoff/fxc_top_lp) \
-	$(shell ls -d $(BUILD)/signoff/fxc_top_lp_seed* 2>/dev/null | sort -V)
-# The 1.2 top's earlier runs, whose folders are gone, count as their record
-# maps them: each with the windows that it drew first.
-DRC_WINDOWS_TOP_LP_RECORDED ?= runs/drc_windows_1_2.rst
-# Cells of the 1.2 tile changed after the recorded runs: the windows that
-# hold them in any tile count as not drawn by those runs. The record's map
-# already leaves out the windows of the two OR2 cells that the context
-# repair changed (_32822_ and _37182_), so none is named here now.
-DRC_WINDOWS_TOP_LP_STALE_CELLS ?=
-DRC_WINDOWS_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
-drc_windows_stale = $(if $(1),--stale-macro-def $(DRC_WINDOWS_TILE_LP_DEF) --stale-cells $(1) --lef $(DRC_WINDOWS_LEFS))
+DRC_WINDOWS_TOP_RUNS ?= $(wildcard $(BUILD)/signoff/fxc_top) \
+	$(shell ls -d $(BUILD)/signoff/fxc_top_seed* 2>/dev/null | sort -V)
 
 # The tile's runs must together cover its die. The top's are reported as
 # they stand.
 DRC_WINDOWS_TILE_FULL ?= --full
 DRC_WINDOWS_TOP_FULL ?=
 
-.PHONY: drc-windows drc-windows-tile drc-windows-top drc-windows-eco drc-windows-lp drc-windows-tile-lp \
-	drc-windows-top-lp check-drc-windows-bad check-drc-windows-empty \
-	check-drc-windows-two-clips check-drc-windows-recorded-bad check-drc-windows-stale-bad
+.PHONY: drc-windows drc-windows-tile drc-windows-top check-drc-windows-bad check-drc-windows-empty \
+	check-drc-windows-two-clips
 
 drc_windows_need_python = test -x "$(DRC_WINDOWS_PYTHON)" || { echo "FAIL  no Python with klayout's module (PYTHON_EXE)"; exit 1; }
 
 # $(1) DEF, $(2) runs, $(3) options, $(4) report
-# Runs go after --, since --lef and --stale-cells take lists
+# Runs go after --, since --lef takes a list
 drc_windows = $(DRC_WINDOWS_PYTHON) -B scripts/drc_windows.py --jobs $(DRC_WINDOWS_JOBS) --def $(1) $(3) -- $(2) > $(4) 2>&1
 
 # Prints the report's summary and fails on a non-zero exit or a report
@@ -54,7 +37,7 @@ drc_windows_verdict = status=$$?; \
 
 drc-windows:
 	@status=0; \
-	for target in drc-windows-tile drc-windows-top drc-windows-eco check-drc-windows-bad; do \
+	for target in drc-windows-tile drc-windows-top check-drc-windows-bad; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -72,38 +55,6 @@ drc-windows-top:
 	@echo "DRC windows of fxc_top in $(DRC_WINDOWS_TOP_RUNS)"
 	@$(call drc_windows,$(DRC_WINDOWS_TOP_DEF),$(DRC_WINDOWS_TOP_RUNS),$(DRC_WINDOWS_TOP_FULL),$(DRC_WINDOWS_OUT)/fxc_top.txt); \
 	$(call drc_windows_verdict,$(DRC_WINDOWS_OUT)/fxc_top.txt)
-
-drc-windows-eco:
-	@$(drc_windows_need_python)
-	@mkdir -p $(DRC_WINDOWS_OUT)
-	@echo "DRC windows of the ECO top in $(DRC_WINDOWS_ECO_RUNS)"
-	@$(call drc_windows,$(DRC_WINDOWS_ECO_DEF),$(DRC_WINDOWS_ECO_RUNS),,$(DRC_WINDOWS_OUT)/fxc_top_eco.txt); \
-	$(call drc_windows_verdict,$(DRC_WINDOWS_OUT)/fxc_top_eco.txt)
-
-# Release 1.2's tile and top
-drc-windows-lp:
-	@status=0; \
-	for target in drc-windows-tile-lp drc-windows-top-lp check-drc-windows-recorded-bad \
-	    check-drc-windows-stale-bad; do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
-	done; \
-	exit $$status
-
-drc-windows-tile-lp:
-	@$(drc_windows_need_python)
-	@mkdir -p $(DRC_WINDOWS_OUT)
-	@echo "DRC windows of release 1.2's fxc_tile in $(DRC_WINDOWS_TILE_LP_RUNS)"
-	@$(call drc_windows,$(DRC_WINDOWS_TILE_LP_DEF),$(DRC_WINDOWS_TILE_LP_RUNS),$(DRC_WINDOWS_TILE_FULL),$(DRC_WINDOWS_OUT)/fxc_tile_lp.txt); \
-	$(call drc_windows_verdict,$(DRC_WINDOWS_OUT)/fxc_tile_lp.txt)
-
-drc-windows-top-lp:
-	@$(drc_windows_need_python)
-	@mkdir -p $(DRC_WINDOWS_OUT)
-	@echo "DRC windows of release 1.2's fxc_top in $(DRC_WINDOWS_TOP_LP_RUNS)"
-	@$(call drc_windows,$(DRC_WINDOWS_TOP_LP_DEF),$(DRC_WINDOWS_TOP_LP_RUNS),$(DRC_WINDOWS_TOP_FULL) \
-		$(if $(DRC_WINDOWS_TOP_LP_RECORDED),--recorded $(DRC_WINDOWS_TOP_LP_RECORDED)) \
-		$(call drc_windows_stale,$(DRC_WINDOWS_TOP_LP_STALE_CELLS)),$(DRC_WINDOWS_OUT)/fxc_top_lp.txt); \
-	$(call drc_windows_verdict,$(DRC_WINDOWS_OUT)/fxc_top_lp.txt)
 
 # Bad inputs
 # Both use the tile's first run and pass only when the count refuses them.
@@ -143,32 +94,3 @@ check-drc-windows-two-clips:
 		&& grep -q '^FAIL  .*: window0\.gds: ' $(DRC_WINDOWS_BAD)/two_clips.txt \
 		|| { echo "The DRC window count failed, but not on the doctored clip alone."; exit 1; }
 	@echo "The DRC window count refused the clip that holds two windows, as it should."
-
-# A copy of the 1.2 top's record with one row of its map cut out
-check-drc-windows-recorded-bad:
-	@$(drc_windows_need_python)
-	@mkdir -p $(DRC_WINDOWS_BAD)
-	@awk '/^ +13  [0-9a-z.]+$$/ && !cut { cut = 1; next } { print }' $(DRC_WINDOWS_TOP_LP_RECORDED) \
-		> $(DRC_WINDOWS_BAD)/recorded_row_cut.rst
-	@cmp -s $(DRC_WINDOWS_TOP_LP_RECORDED) $(DRC_WINDOWS_BAD)/recorded_row_cut.rst \
-		&& { echo "The doctored record is the record itself."; exit 1; } || true
-	@if $(call drc_windows,$(DRC_WINDOWS_TOP_LP_DEF),,--recorded $(DRC_WINDOWS_BAD)/recorded_row_cut.rst,$(DRC_WINDOWS_BAD)/recorded.txt); then \
-	  echo "The DRC window count passed a record whose map lacks a row."; exit 1; \
-	fi
-	@grep '^FAIL' $(DRC_WINDOWS_BAD)/recorded.txt
-	@grep -q "^FAIL  .*: the map's rows are" $(DRC_WINDOWS_BAD)/recorded.txt \
-		|| { echo "The DRC window count failed, but not on the cut map."; exit 1; }
-	@echo "The DRC window count refused the record whose map lacks a row, as it should."
-
-# A changed cell that the tile does not hold
-check-drc-windows-stale-bad:
-	@$(drc_windows_need_python)
-	@mkdir -p $(DRC_WINDOWS_BAD)
-	@if $(call drc_windows,$(DRC_WINDOWS_TOP_LP_DEF),,--recorded $(DRC_WINDOWS_TOP_LP_RECORDED) \
-	    $(call drc_windows_stale,$(DRC_WINDOWS_TOP_LP_STALE_CELLS) no_such_cell),$(DRC_WINDOWS_BAD)/stale.txt); then \
-	  echo "The DRC window count passed a changed cell that the tile does not hold."; exit 1; \
-	fi
-	@grep '^FAIL' $(DRC_WINDOWS_BAD)/stale.txt
-	@grep -q '^FAIL  no cell no_such_cell in ' $(DRC_WINDOWS_BAD)/stale.txt \
-		|| { echo "The DRC window count failed, but not on the unknown cell."; exit 1; }
-	@echo "The DRC window count refused a changed cell that the tile does not hold, as it should."

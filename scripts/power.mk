@@ -18,7 +18,7 @@ POWER_OUT ?= $(BUILD)/power/$(POWER_RUN)
 POWER_SDC ?= constraints/$(POWER_LEVEL)_func.sdc
 POWER_TILE_RUN ?= fxc_tile
 POWER_TILE_VIEWS ?= $(BUILD)/fxc_tile/views
-POWER_TOP_RUN ?= fxc_top_eco
+POWER_TOP_RUN ?= fxc_top
 
 POWER_SWAPS := vt-rvt tree-bufx6f flops-x1
 

@@ -1,4 +1,4 @@
-# fxc_top sign-off settings shared by release 1.0's top, the release 1.1 ECO top and release 1.2's top
+# fxc_top sign-off settings
 
 [[mode]]
 name = "func"
