@@ -5,19 +5,19 @@ GATESYN := gatesyn
 GATESYN_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
 SYNTH_SCRIPT := tools/synth.tcl
 
-# A power weight (SYNTH_POWER, 1% of power worth so many % of area) prices
-# switching and leakage in the mapping. Release 1.2's tile is built with it.
-SYNTH_POWER ?=
+# A power weight (1% of power worth so many % of area) prices switching and
+# leakage in the mapping. The tile is built with it, the top without.
+TILE_SYNTH_POWER := 1
 
 # Runs the synthesis script for one level into the folder of the target.
 # $(1) top module, $(2) RTL files, $(3) SDC, $(4) modules left as black boxes,
-# $(5) timing views of those modules, where they exist yet
+# $(5) timing views of those modules, where they exist yet, $(6) power weight
 define run_synthesis
 	@test -n "$(GATESYN_VERSION)" || { echo "$(GATESYN) is not installed"; exit 1; }
 	@test -n "$(2)" || { echo "no RTL files listed for $(1)"; exit 1; }
 	@mkdir -p $(@D)
 	SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_FILES='$(2)' SYNTH_SDC=$(3) SYNTH_BLACKBOXES='$(4)' SYNTH_MACRO_LIBS='$(5)' \
-	SYNTH_POWER='$(SYNTH_POWER)' SYNTH_THREADS=$(THREADS) TMPDIR=/tmp $(GATESYN) $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 \
+	SYNTH_POWER='$(6)' SYNTH_THREADS=$(THREADS) TMPDIR=/tmp $(GATESYN) $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 \
 		|| { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h -E '\[FLOW-04[026]\]' $(@D)/synth.log | cut -d' ' -f3- >> $(@D)/summary.txt
 	@cat $(@D)/summary.txt
@@ -29,7 +29,7 @@ endef
 TOP_MACRO_LIBS = $(wildcard $(TILE_VIEWS)/fxc_tile_slow.lib)
 
 $(TILE_NETLIST): $(TILE_SYNTH)/inputs.stamp
-	$(call run_synthesis,fxc_tile,$(TILE_RTL),$(TILE_SYNTH_SDC),,)
+	$(call run_synthesis,fxc_tile,$(TILE_RTL),$(TILE_SYNTH_SDC),,,$(TILE_SYNTH_POWER))
 
 $(TOP_NETLIST): $(TOP_SYNTH)/inputs.stamp
 	$(call run_synthesis,fxc_top,$(TOP_RTL),$(TOP_SYNTH_SDC),fxc_tile,$(TOP_MACRO_LIBS))
@@ -39,7 +39,7 @@ $(TOP_NETLIST): $(TOP_SYNTH)/inputs.stamp
 SYNTH_INPUTS := $(SYNTH_SCRIPT) /opt/signoff/sdc.tcl
 
 $(TILE_SYNTH)/inputs.stamp: FORCE
-	$(call content_stamp,$(TILE_RTL) $(TILE_SDCS) $(SYNTH_INPUTS),$(GATESYN_VERSION)$(SYNTH_POWER:%= power %))
+	$(call content_stamp,$(TILE_RTL) $(TILE_SDCS) $(SYNTH_INPUTS),$(GATESYN_VERSION) power $(TILE_SYNTH_POWER))
 
 $(TOP_SYNTH)/inputs.stamp: FORCE
 	$(call content_stamp,$(TOP_RTL) $(TOP_SDCS) $(SYNTH_INPUTS) $(TOP_MACRO_LIBS),$(GATESYN_VERSION))
@@ -68,24 +68,3 @@ tools-check:
 	for tool in $(TEAM_TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
 	if [ -n "$$missing" ]; then echo "not installed:$$missing"; exit 1; fi; \
 	for tool in $(TEAM_TOOLS); do $$tool --version 2>&1 | head -1; done
-
-# Release 1.1 ECO: the patched top, synthesized as the reference that the
-# ECO's netlist is proved against. make eco-source writes the patched copy
-# first; its design description lists the copied RTL.
-ECO_SYNTH := $(abspath $(BUILD)/fxc_top_eco/synth)
-ECO_NETLIST := $(ECO_SYNTH)/fxc_top.v
-ECO_DESIGN := $(BUILD)/fxc_top_eco/source/designs/fxc_top.json
-
-.PHONY: synth-eco eco-netlist
-
-synth-eco: eco-source
-	@$(MAKE) --no-print-directory eco-netlist
-
-eco-netlist: $(ECO_SYNTH)/fxc_top.v
-
-$(ECO_SYNTH)/fxc_top.v: $(ECO_SYNTH)/inputs.stamp
-	$(call run_synthesis,fxc_top,$(call design_files,$(ECO_DESIGN)),$(TOP_SYNTH_SDC),fxc_tile,$(TOP_MACRO_LIBS))
-
-$(ECO_SYNTH)/inputs.stamp: FORCE
-	@test -f $(ECO_DESIGN) || { echo "no patched copy: make eco-source writes $(ECO_DESIGN)"; exit 1; }
-	$(call content_stamp,$(call design_files,$(ECO_DESIGN)) $(TOP_SDCS) $(SYNTH_INPUTS) $(TOP_MACRO_LIBS),$(GATESYN_VERSION))
