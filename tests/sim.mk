@@ -4,7 +4,7 @@ SIM_DIR    := build/sim
 SIM_TOP    := fxc_tb
 SIM_PERIOD := 1
 SIM_TESTS  := workload line_rate config small_step,convergence saturation readback \
-              overflow,underflow packets core_reset,reset_pair core_reset_slow mgmt_reset \
+              overflow,underflow packets,step_range core_reset,reset_pair core_reset_slow mgmt_reset \
               reset_mid_packet,reset_pending_step
 
 # Package first, then the rest of the RTL, the model and the bench
