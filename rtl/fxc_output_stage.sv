@@ -37,8 +37,11 @@ module fxc_output_stage (
       end
     end
 
+    // The reset clears this stage's valid before the column-2 tiles clear
+    // theirs, so the data loads only outside the reset and holds with
+    // cs_valid at 0.
     always_ff @(posedge clk) begin
-      if (tres_valid[v]) begin
+      if (!rst && tres_valid[v]) begin
         cs_data[12*v +: 12] <= saturated;
       end
     end

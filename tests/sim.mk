@@ -101,3 +101,28 @@ check-sync-jitter-bad: $(SIM_FILES)
 	@$(call sim_jitter_runs,$(SIM_JITTER_DIR)/bad); \
 	if [ $$failed -eq 0 ]; then echo "reset_jitter passed a request FIFO that takes words while the port is closed."; exit 1; fi; \
 	echo "reset_jitter refused a request FIFO that takes words while the port is closed, on $$failed seeds, as it should."
+
+# Output hold through a core reset
+# The bench must refuse an output stage whose data register loads from the
+# column-2 valid while the reset holds cs_valid at 0.
+SIM_HOLD_DIR  := $(SIM_DIR)/cs_hold_bad
+SIM_HOLD_CASE := rtl/fxc_output_stage.sv
+
+.PHONY: check-cs-hold-bad
+
+check-cs-hold-bad: $(SIM_FILES)
+	@mkdir -p $(SIM_HOLD_DIR)/rtl
+	@sed -f tests/cases/cs_data_load_in_reset.sed $(SIM_HOLD_CASE) > $(SIM_HOLD_DIR)/rtl/$(notdir $(SIM_HOLD_CASE))
+	@! cmp -s $(SIM_HOLD_CASE) $(SIM_HOLD_DIR)/rtl/$(notdir $(SIM_HOLD_CASE)) \
+		|| { echo "The doctored copy of $(SIM_HOLD_CASE) is unchanged."; exit 1; }
+	@TMPDIR=/tmp $(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top $(SIM_TOP) \
+	  -Mdir $(SIM_HOLD_DIR)/verilator -o $(SIM_TOP) $(filter-out $(SIM_HOLD_CASE),$(SIM_RTL)) \
+	  $(SIM_HOLD_DIR)/rtl/$(notdir $(SIM_HOLD_CASE)) $(SIM_BENCH) $(SIM_CELLS) > $(SIM_HOLD_DIR)/verilator.log 2>&1 \
+	  || { tail -20 $(SIM_HOLD_DIR)/verilator.log; echo "FAIL  the doctored bench does not build"; exit 1; }
+	@$(SIM_HOLD_DIR)/verilator/$(SIM_TOP) +test=core_reset +period_ns=$(SIM_PERIOD) > $(SIM_HOLD_DIR)/core_reset.log 2>&1; \
+	if grep -q '^BENCH PASS' $(SIM_HOLD_DIR)/core_reset.log; then \
+	  echo "core_reset passed an output stage whose cs_data loads without cs_valid in reset."; exit 1; \
+	fi; \
+	grep -m 1 'changed without cs_valid' $(SIM_HOLD_DIR)/core_reset.log \
+		|| { echo "core_reset failed, but not on cs_data held without cs_valid."; exit 1; }
+	@echo "core_reset refused the output stage whose cs_data loads without cs_valid in reset, as it should."
