@@ -50,7 +50,7 @@
       "+test=saturation",
       "+test=readback",
       "+test=overflow,underflow",
-      "+test=packets",
+      "+test=packets,step_range",
       "+test=core_reset,reset_pair",
       "+test=core_reset_slow",
       "+test=mgmt_reset",

@@ -2,7 +2,7 @@
 
 package fxc_pkg;
 
-  // Taps per tile. 24 taps span 30 ns at 800 MBd.
-  localparam int TAPS = 24;
+  // Taps per tile. 20 taps span 25 ns at 800 MBd.
+  localparam int TAPS = 20;
 
 endpackage
