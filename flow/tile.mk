@@ -20,11 +20,10 @@ TILE_VIEW_CORNERS = slow typical fast
 TILE_VIEW_EXE ?= $(shell command -v openroad)
 
 # Scripts whose content restarts the floorplan, the clock tree and the ECO
-# stage. The first ECO script is the one run. Release 1.2's tile adds its
-# held outline and its power recovery.
+# stage. The first ECO script is the one run.
 TILE_FLOORPLAN_SCRIPTS ?= tile_floorplan.tcl scan_swap.tcl tile_pdn.tcl tile_pins.tcl
-TILE_CTS_SCRIPTS ?= tile_rc.tcl tile_cts.tcl flow_procs.tcl
-TILE_ECO_SCRIPTS ?= tile_eco.tcl flow_procs.tcl
+TILE_CTS_SCRIPTS ?= tile_rc.tcl tile_cts_power.tcl tile_cts.tcl flow_procs.tcl
+TILE_ECO_SCRIPTS ?= tile_eco_power.tcl tile_eco.tcl power_procs.tcl tile_context.tcl flow_procs.tcl
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can
 # change it. SDFH stays free, so that repair can size the scan flops.

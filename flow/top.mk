@@ -57,6 +57,7 @@ TOP_CTS_VARS = LAYER_PARASITICS_FILE CTS_[A-Z_]+ SKIP_CTS_REPAIR_TIMING PRE_CTS_
 	SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 TOP_ROUTE_VARS = FASTROUTE_TCL [A-Z_]*ROUTE[A-Z_]* SKIP_INCREMENTAL_REPAIR FILL_CELLS
 TOP_FINISH_VARS = PRE_FINAL_REPORT_TCL ADDITIONAL_GDS
+TOP_ECO_VARS = TOP_POWER_[A-Z_]+
 # Threads and the IR check's figures change no stage's result.
 TOP_OTHER_VARS = NUM_CORES TOP_IR_[A-Z_]+
 
@@ -72,7 +73,7 @@ $(TOP_STAMPS)/floorplan.sum: FORCE
 	$(call content_stamp,$(addprefix $(TOP_SCRIPTS)/,top_floorplan.tcl top_pins.tcl top_scan_swap.tcl \
 		scan_swap.tcl top_regions.tcl top_pdn.tcl top_bumps.tcl),\
 		$(call top_other_settings,$(TOP_PLACE_VARS) $(TOP_CTS_VARS) $(TOP_ROUTE_VARS) $(TOP_FINISH_VARS) \
-		$(TOP_OTHER_VARS)))
+		$(TOP_ECO_VARS) $(TOP_OTHER_VARS)))
 
 $(TOP_STAMPS)/place.sum: FORCE
 	$(call content_stamp,$(addprefix $(TOP_SCRIPTS)/,top_scan_stitch.tcl top_place_repair.tcl flow_procs.tcl),\
@@ -91,7 +92,8 @@ $(TOP_STAMPS)/finish.sum: FORCE
 # The routed database is part of the ECO's input, since the stock flow may
 # route again on its own after an earlier stage was run by hand.
 $(TOP_STAMPS)/eco.sum: FORCE
-	$(call content_stamp,$(addprefix $(TOP_SCRIPTS)/,top_eco.tcl flow_procs.tcl) $(TOP_RESULTS)/6_final.odb,)
+	$(call content_stamp,$(addprefix $(TOP_SCRIPTS)/,top_eco_power.tcl top_eco.tcl power_procs.tcl flow_procs.tcl) \
+		$(TOP_RESULTS)/6_final.odb,$(call top_settings,$(TOP_ECO_VARS)))
 
 $(TOP_STAMPS)/gds.sum: FORCE
 	$(call content_stamp,$(TOP_TILE_GDS),)
@@ -207,7 +209,7 @@ top-finish: $(TOP_STAMPS)/finish top-route
 # that the stock final report and GDS merge run on it unchanged.
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/eco
 	mkdir -p $(TOP_ECO_RESULTS)
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_eco_power.tcl RUN_LOG_NAME_STEM=7_eco \
 		TOP_ECO_RESULTS=$(TOP_ECO_RESULTS)
 
 $(TOP_ECO_RESULTS)/6_final.def: $(TOP_ECO_RESULTS)/6_1_fill.odb

@@ -1,4 +1,4 @@
-# fxc_tile sign-off settings shared by release 1.1's tile and release 1.2's
+# fxc_tile sign-off settings
 
 [[mode]]
 name = "func"

@@ -71,10 +71,30 @@ export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf B
 # hand for setup and hold, since hold inside a block reads a few ps worse in
 # the top's flat timing than in the block alone.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TILE_SCRIPTS)/tile_cts.tcl
+export POST_CTS_TCL = $(TILE_SCRIPTS)/tile_cts_power.tcl
 export TILE_FLOW_SDC = $(PROJECT_DIR)/constraints/fxc_tile_flow.sdc
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+
+# Power recovery
+# After the repairs behind the tree, and again on the routed tile, slack
+# over 15 ps at SS goes to smaller and slower cells. Sign-off read an
+# earlier tile 9 ps better than the flow's own extraction, and flat
+# timing reads hold inside the tile up to 6 ps worse than the tile alone,
+# so hold keeps the 10 ps of repair.
+export TILE_POWER_SETUP_MARGIN = 15
+export TILE_POWER_HOLD_MARGIN = 10
+
+# Inputs that the top ties low
+# The top ties bits 8 to 0 of fres_in and tres_in low in the column-0 tiles.
+# An input whose worst path runs through logic that those constants block
+# reads late in the tile's view against flat timing at the top, where our
+# bound is 25 ps. On the routed tile the cells that only such a path uses
+# take faster twins until the difference is 15 ps or no twin is left, which
+# leaves the rest of the bound to the top's wires.
+export TILE_CONTEXT_TIED_BUSES = fres_in tres_in
+export TILE_CONTEXT_TIED_BITS = 0 8
+export TILE_CONTEXT_LIMIT = 15
 
 # Global route
 # The layer adjustments follow the placed trial route's congestion map.

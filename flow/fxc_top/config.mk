@@ -25,10 +25,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/fxc_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/fxc_tile_fast.lib
 
 # Floorplan
+# The die and the keep-out's south-west corner were fixed at the first RTL
+# freeze. The tile array is packed against them with channels of 8 um and a
+# little more, and the west column and south strip take the rest.
 export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_floorplan.tcl
-export TOP_WEST_WIDTH = 25
-export TOP_EAST_WIDTH = 60
-export TOP_SOUTH_HEIGHT = 25
+export TOP_DIE_SIZE = 428.814 267.84
+export TOP_KEEPOUT = 368.766 88.56
 export TOP_CHANNEL = 8
 export FOOTPRINT_TCL = $(TOP_SCRIPTS)/top_pins.tcl
 export TOP_SIDE_PIN_LAYER = M4
@@ -110,6 +112,13 @@ export HOLD_SLACK_MARGIN = 10
 # Setup and hold are repaired on extracted wires in the ECO stage instead.
 export FASTROUTE_TCL = $(TOP_SCRIPTS)/top_grt.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Power recovery
+# On the routed top, after the last repairs, slack over 15 ps at SS goes to
+# slower threshold twins of the same footprint, as in the tile. Hold keeps
+# 10 ps, or what it had where that was less.
+export TOP_POWER_SETUP_MARGIN = 15
+export TOP_POWER_HOLD_MARGIN = 10
 
 # Final report and GDS
 # The tile's cell is taken from its own GDS.

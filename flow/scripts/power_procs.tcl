@@ -101,38 +101,10 @@ proc power_swap_vt {setup_margin hold_margin} {
   return [dict size $swapped]
 }
 
-# Setup repair by threshold voltage
-# Where the new tile's views leave a path of the frozen top under the
-# margin, the cells on it take their faster twin of the same footprint,
-# one step at a time (RVT to LVT to SLVT), so nothing moves.
+# Faster twin of the same footprint, one step at a time (RVT to LVT to SLVT)
 proc power_faster_twin {master} {
   if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} { return "" }
   if {[regexp {^(FILL|DECAP|TAP)} $base]} { return "" }
   set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_[expr {$vt eq "R" ? "L" : "SL"}]]
   return [expr {$twin eq "NULL" ? "" : $twin}]
-}
-
-proc power_repair_setup {setup_margin} {
-  set clock_cells [power_clock_cells]
-  set block [ord::get_db_block]
-  set swapped 0
-  while {[sta::worst_slack -max] < $setup_margin} {
-    set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
-    set count 0
-    foreach point [get_property $path points] {
-      set cell [get_cells -of_objects [get_property $point pin]]
-      if {$cell eq ""} continue
-      set inst [$block findInst [get_full_name $cell]]
-      if {$inst eq "NULL" || [dict exists $clock_cells [$inst getName]]} continue
-      set twin [power_faster_twin [[$inst getMaster] getName]]
-      if {$twin eq ""} continue
-      $inst swapMaster $twin
-      incr count
-    }
-    if {!$count} break
-    incr swapped $count
-  }
-  puts [format "Setup repair: %d cells took a faster twin, setup %.1f ps, hold %.1f ps" \
-    $swapped [sta::worst_slack -max] [sta::worst_slack -min]]
-  return $swapped
 }

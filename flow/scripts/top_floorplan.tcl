@@ -1,4 +1,4 @@
-# Top outline, tile array and keep-out, all derived from the tile's size
+# Top outline, keep-out and tile array
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -19,10 +19,6 @@ proc to_dbu {microns} {
   return [expr {round($microns * $units)}]
 }
 
-proc snap_up {value grid} {
-  return [expr {int(ceil(double($value) / $grid)) * $grid}]
-}
-
 proc lcm {a b} {
   set x $a
   set y $b
@@ -40,44 +36,52 @@ if {$tile_master eq "NULL"} {
 set tile_width [$tile_master getWidth]
 set tile_height [$tile_master getHeight]
 
-# Outline
+# Outline and keep-out
+# Both were fixed when the RTL was first frozen and stay as they are: the die,
+# and the monitor's corner in the north-east, which the east units' column
+# shares in width.
+proc snap_down {value grid} {
+  return [expr {int(floor(double($value) / $grid)) * $grid}]
+}
+
+lassign $::env(TOP_DIE_SIZE) die_x die_y
+lassign $::env(TOP_KEEPOUT) keep_out_x keep_out_y
+set die_width [to_dbu $die_x]
+set die_height [to_dbu $die_y]
+set east_x [to_dbu $keep_out_x]
+set keep_out_y [to_dbu $keep_out_y]
+if {$die_width % $site_width || $east_x % $site_width || $die_height % $row_height || $keep_out_y % $row_height} {
+  utl::error FLW 802 "TOP_DIE_SIZE and TOP_KEEPOUT must lie on the site and row grid."
+}
+
+# Tile array
 # Tile origins sit on the site and row grid and on the pitch of the tile's pin
 # layers (M5 along the south edge, M4 on the sides), because the tile's pins
 # lie on its own tracks and must meet the top's. On ASAP7 that grid is
-# 0.432 um in x and 2.16 um in y, so a channel comes out at 8.208 um between
-# columns and 8.64 um between rows.
+# 0.432 um in x and 2.16 um in y. The array is packed against the east
+# column and the north edge with channels of TOP_CHANNEL or a grid step more,
+# and the west column and south strip take the rest of the die.
 set column_grid [lcm $site_width [[$tech findLayer $::env(TOP_SOUTH_PIN_LAYER)] getPitch]]
 set row_grid [lcm $row_height [[$tech findLayer $::env(TOP_SIDE_PIN_LAYER)] getPitch]]
-set west_width [to_dbu $::env(TOP_WEST_WIDTH)]
-set east_width [to_dbu $::env(TOP_EAST_WIDTH)]
-set south_height [to_dbu $::env(TOP_SOUTH_HEIGHT)]
 set channel [to_dbu $::env(TOP_CHANNEL)]
 
 set column_x {}
-set edge $west_width
-for {set j 0} {$j < 3} {incr j} {
-  set x [snap_up [expr {$edge + $channel}] $column_grid]
-  lappend column_x $x
-  set edge [expr {$x + $tile_width}]
+set edge $east_x
+for {set j 2} {$j >= 0} {incr j -1} {
+  set x [snap_down [expr {$edge - $channel - $tile_width}] $column_grid]
+  set column_x [linsert $column_x 0 $x]
+  set edge $x
 }
 set row_y {}
-set edge $south_height
-for {set v 0} {$v < 4} {incr v} {
-  set y [snap_up [expr {$edge + $channel}] $row_grid]
-  lappend row_y $y
-  set edge [expr {$y + $tile_height}]
+set edge [expr {$die_height + $channel}]
+for {set v 3} {$v >= 0} {incr v -1} {
+  set y [snap_down [expr {$edge - $channel - $tile_height}] $row_grid]
+  set row_y [linsert $row_y 0 $y]
+  set edge $y
 }
-
 set array_east [expr {[lindex $column_x 2] + $tile_width}]
-set east_x [snap_up [expr {$array_east + $channel}] $site_width]
-set die_width [snap_up [expr {$east_x + $east_width}] $site_width]
-set die_height [snap_up [expr {[lindex $row_y 3] + $tile_height}] $row_height]
-
-set aspect [expr {double($die_width) / $die_height}]
-if {$aspect < 1.5 || $aspect > 1.7} {
-  utl::error FLW 802 [format "Outline %.3f x %.3f um is %.2f:1, outside 1.5 to 1.7." \
-    [expr {$die_width / double($units)}] [expr {$die_height / double($units)}] $aspect]
-}
+set west_width [expr {[lindex $column_x 0] - $channel}]
+set south_height [expr {[lindex $row_y 0] - $channel}]
 
 # The floorplan step that follows this script takes the outline from these.
 # The core fills the die but for two rows along the south edge, where the
@@ -85,13 +89,6 @@ if {$aspect < 1.5 || $aspect > 1.7} {
 set die_um [list 0 0 [expr {$die_width / double($units)}] [expr {$die_height / double($units)}]]
 set ::env(DIE_AREA) $die_um
 set ::env(CORE_AREA) [lreplace $die_um 1 1 [expr {2 * $row_height / double($units)}]]
-
-# Keep-out
-# The monitor's corner is two tile outlines in area over the full east
-# column width, rounded down to a row so that it never comes out smaller.
-set keep_out_area [expr {2.0 * $tile_width * $tile_height}]
-set keep_out_height [expr {$keep_out_area / ($die_width - $east_x)}]
-set keep_out_y [expr {int(floor(($die_height - $keep_out_height) / $row_height)) * $row_height}]
 
 # Placement stops one row lower and reaches west to the tiles, because that
 # row's rail would lie on the keep-out's edge and the channel beside it is
@@ -104,9 +101,11 @@ for {set level 1} {$level <= 7} {incr level} {
 
 puts "Top outline"
 puts [format "  tile:      %.3f x %.3f um" [expr {$tile_width / double($units)}] [expr {$tile_height / double($units)}]]
-puts [format "  die:       %.3f x %.3f um, %.2f:1" {*}[lrange $die_um 2 3] $aspect]
+puts [format "  die:       %.3f x %.3f um" {*}[lrange $die_um 2 3]]
 puts [format "  columns:   x = %s um" [join [lmap x $column_x {format %.3f [expr {$x / double($units)}]}] ", "]]
 puts [format "  rows:      y = %s um" [join [lmap y $row_y {format %.3f [expr {$y / double($units)}]}] ", "]]
+puts [format "  west:      %.3f um wide, south: %.3f um high" [expr {$west_width / double($units)}] \
+  [expr {$south_height / double($units)}]]
 puts [format "  east:      x = %.3f um" [expr {$east_x / double($units)}]]
 puts [format "  keep-out:  %.3f x %.3f um from y = %.3f um, %.0f um2" \
   [expr {($die_width - $east_x) / double($units)}] [expr {($die_height - $keep_out_y) / double($units)}] \

@@ -11,8 +11,9 @@ foreach region [$block getRegions] {
   set fence([$region getName]) [lindex [$region getBoundaries] 0]
 }
 set units [$block getDefUnits]
-set west_width [expr {round($::env(TOP_WEST_WIDTH) * $units)}]
-set south_height [expr {round($::env(TOP_SOUTH_HEIGHT) * $units)}]
+set channel [expr {round($::env(TOP_CHANNEL) * $units)}]
+set west_width [expr {[[[$block findInst u_tile_r0_c0] getBBox] xMin] - $channel}]
+set south_height [expr {[[[$block findInst u_tile_r0_c0] getBBox] yMin] - $channel}]
 set die_height [[$block getDieArea] yMax]
 set free_boxes [list \
   [list [$fence(west) xMax] [$fence(west) yMin] $west_width $die_height] \

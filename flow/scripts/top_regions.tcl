@@ -5,8 +5,9 @@ set units [$block getDefUnits]
 set die [$block getDieArea]
 set die_width [$die xMax]
 set die_height [$die yMax]
-set west_width [expr {round($::env(TOP_WEST_WIDTH) * $units)}]
-set south_height [expr {round($::env(TOP_SOUTH_HEIGHT) * $units)}]
+set channel [expr {round($::env(TOP_CHANNEL) * $units)}]
+set west_width [expr {[[[$block findInst u_tile_r0_c0] getBBox] xMin] - $channel}]
+set south_height [expr {[[[$block findInst u_tile_r0_c0] getBBox] yMin] - $channel}]
 
 # Tile array and keep-out
 set column_west {}
