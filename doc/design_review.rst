@@ -167,9 +167,11 @@ parser in reset from the first cycles of a core reset.
        written from the same formula agrees bit for bit.
      - high
      - The update is defined in integers on the 32-bit accumulator, which
-       gives a gain of about 12 × 2\ :sup:`−s` for the 72 taps of a victim.
-       The plan now derives which *s* converge with the 10-symbol loop
-       delay (3 and above, 5 and above for under 1 dB of excess error).
+       gives a gain of about 10 × 2\ :sup:`−s` for the 60 taps of a victim
+       with uniform decisions. The plan now derives which *s* converge
+       with the 10-symbol loop delay (3 and above for uniform decisions, 5
+       and above at the outer levels, 8 and above with the aggressors held
+       at one level).
      - ``model/lms_stability.py``. Bench run ``convergence``, in which the
        residual crosstalk must fall by 20 dB at *s* = 8.
    * - R12

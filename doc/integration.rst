@@ -135,11 +135,13 @@ Clocks
        reset handshake
 
 The two clocks are asynchronous and need no relation of phase or
-frequency. Every crossing passes two-flop synchronizers (Gray-coded FIFO
-pointers and the reset handshake), and the constraints treat the clocks as
-unrelated. Both carry 25 ps of setup and 8 ps of hold uncertainty.
-Sign-off drives each clock pin from a ``BUFx2_ASAP7_75t_L``, and a weaker
-driver at the pin would make the arrivals below later.
+frequency. Either clock can stop and start again outside a reset, and no
+word, sample or decision is lost. Every crossing passes two-flop
+synchronizers (Gray-coded FIFO pointers and the reset handshake), and the
+constraints treat the clocks as unrelated. Both carry 25 ps of setup and
+8 ps of hold uncertainty. Sign-off drives each clock pin from a
+``BUFx2_ASAP7_75t_L``, and a weaker driver at the pin would make the
+arrivals below later.
 
 The port budgets count from the mean arrival of the clock at the block's
 registers, not from the edge at the clock pin. These are the arrivals,
@@ -427,12 +429,14 @@ reset ends. A reset that begins just as an earlier handshake completes
 can see the port reopen for a few ``mgmt_clk`` cycles before it closes
 again, which the interface allows; words taken then are flushed.
 
-Both clocks must run while either reset is asserted and until the packet
+``clk`` must run while ``mgmt_rst_n`` is asserted and until the packet
 port has reopened. Every flop resets synchronously behind its domain's
 two-flop synchronizer, and the handshake that closes and reopens the
-packet port crosses both domains. A core reset with ``mgmt_clk`` stopped
-cannot close and reopen the packet port, and the handshake completes only
-once ``mgmt_clk`` runs again.
+packet port crosses both domains. A core reset can be asserted while
+``mgmt_clk`` is stopped. The datapath then resets as usual, and the packet
+port closes and reopens through the handshake once ``mgmt_clk`` runs. At
+power-up the packet port needs one reset, of either domain, asserted while
+``mgmt_clk`` runs.
 
 
 Scan
@@ -630,8 +634,9 @@ and Where requests meet) and are not repeated here. The block does not
 enforce the rules below, so software must keep them.
 
 The step exponent *s* sets the step size 2\ :sup:`−s`. The block refuses
-*s* of 0 to 2 as illegal requests, so software chooses from 3 to 15. The
-integer model of the loop gives (design plan, The adaptation loop):
+*s* of 0 to 2 as illegal requests, so software chooses from 3 to 15. For
+uniform decisions, as in scrambled data, the integer model of the loop
+gives (design plan, The adaptation loop):
 
 .. list-table::
    :header-rows: 1
@@ -639,19 +644,22 @@ integer model of the loop gives (design plan, The adaptation loop):
 
    * - *s*
      - Loop
-     - Error after convergence (model)
+     - Residual at ``cs_data`` (model, noise 4 LSB\ :sup:`2`)
    * - 0 to 2
-     - diverges, coefficients at their limits
-     - 64 dB
+     - diverges
+     - 2.1 to 2.9 × 10\ :sup:`6` LSB\ :sup:`2`
    * - 3
      - converges
-     - 17 dB, 11 dB above the noise
+     - 18.2 LSB\ :sup:`2`
    * - 4
      - converges
-     - 8.5 dB
+     - 6.4 LSB\ :sup:`2`
    * - 5 and up
-     - converges, excess error under 1 dB
-     - 7.1 dB at 5 to 6.3 dB at 8
+     - converges, within about 1 dB of the noise
+     - 5.1 LSB\ :sup:`2` at 5 to 4.3 LSB\ :sup:`2` at 9
+
+Use *s* of 5 or more while the decisions are at the outer levels (PAM2),
+and 8 or more where an aggressor can hold one level for many symbols.
 
 - Prefer *s* of 5 or more. The reset value 12 is safe but slow, with a time
   constant of about 25,000 symbols per tap. At *s* = 8 the residual

@@ -162,15 +162,17 @@ follow any pattern. At full rate they are high every cycle and at the
 
 ``cs_valid`` is high for one cycle for each sample taken, in the order the
 samples were taken and at the fixed latency that the plan gives
-(Latencies). While ``cs_valid`` is 0, ``cs_data`` holds its last value.
+(Latencies). While ``cs_valid`` is 0, ``cs_data`` holds its last value,
+through a core reset as well.
 
 The decoder must take every cancelled sample and return exactly one final
 decision for each, in the same order. The decoder latency D is the number
 of ``clk`` cycles from the edge at which the decoder takes a cancelled
 sample to the edge at which ``fdec_valid`` delivers its final decision.
-Its bound is 32 symbols, which is 32 cycles at full rate. The largest D
-that full-rate traffic can run at without overflow is derived in the plan
-(Alignment FIFO).
+D may be 0, with the final decision at the edge at which the decoder takes
+the cancelled sample, and goes up to its bound of 32 symbols, which is 32
+cycles at full rate. The largest D that full-rate traffic can run at
+without overflow is derived in the plan (Alignment FIFO).
 
 Budgets and clock arrival
 -------------------------
@@ -248,16 +250,20 @@ samples ``mgmt_rst_n`` low.
      - The port reopens when the handshake (plan, Reset) has completed.
    * - ``mgmt_rst_n`` falls
      - No effect.
-     - No word is transferred at ``mgmt_clk`` edge m0 + 4 or later.
+     - No word is transferred at ``mgmt_clk`` edge m0 + 4 or later. The
+       parser takes no request from 3 ``mgmt_clk`` cycles plus 4 ``clk``
+       cycles after m0. A STEP or FREEZE that it took before then can
+       still take effect.
    * - ``mgmt_rst_n`` rises
      - No effect.
      - The port reopens when the handshake has completed.
 
-The port reopens a few cycles of each clock after the later of the two
-resets ends, since the release crosses the clock domains twice. The first
-word is taken at the first ``mgmt_clk`` edge at which ``pkt_in_valid`` and
-``pkt_in_ready`` are both 1, so a word offered in the first cycle after a
-reset waits with its valid held.
+The port reopens at most 40 ``clk`` cycles plus 10 ``mgmt_clk`` cycles
+after the later of the two resets ends, since the release crosses the
+clock domains twice. The 32-cycle hold of a core request (plan, Reset) is
+inside that bound. The first word is taken at the first ``mgmt_clk`` edge
+at which ``pkt_in_valid`` and ``pkt_in_ready`` are both 1, so a word
+offered in the first cycle after a reset waits with its valid held.
 
 ``rst_n`` must stay low for at least 4 ``clk`` cycles and ``mgmt_rst_n``
 for at least 4 ``mgmt_clk`` cycles.
@@ -369,15 +375,17 @@ Errors
 
 A request is illegal when its opcode is 0, 6 or 7, its tile number is 12
 to 14, it is a STEP with *s* of 0, 1 or 2, it is a READ_COEF to tile 15, or
-it is a READ_COEF of a tap at or above ``TAPS`` (24). It has no action and
-no response, and it sets status bit illegal. A refused STEP leaves the step
-exponent of every tile as it was, for one tile and for tile 15 alike.
+it is a READ_COEF of a tap at or above ``TAPS`` (20), so taps 0 to 19 can
+be read. It has no action and no response, and it sets status bit illegal.
+A refused STEP leaves the step exponent of every tile as it was, for one
+tile and for tile 15 alike.
 
 The adaptation loop diverges for *s* below 3 (plan, The adaptation loop),
-so the parser refuses those exponents. Release 1.0 took every *s* from 0 to
-15 and left the bound to software. For example, ``9B01 0002`` (STEP *s* = 2
-to tile 11) is illegal, while ``9B01 7FF3`` sets *s* = 3, because operand
-bits 14:4 are ignored.
+so the parser refuses those exponents. Whether a larger *s* converges
+depends on the decisions (plan, The adaptation loop). Release 1.0 took
+every *s* from 0 to 15 and left the bound to software. For example,
+``9B01 0002`` (STEP *s* = 2 to tile 11) is illegal, while ``9B01 7FF3``
+sets *s* = 3, because operand bits 14:4 are ignored.
 
 A word that breaks the framing is malformed. An argument word where a
 header is expected is dropped. A header where an argument is expected
@@ -393,7 +401,9 @@ FIFO (16 words) and the previous request has been served. A request that
 has a response holds the parser until every word of the response is in
 the pkt_out FIFO (16 words). While it waits, the parser reads nothing more
 from pkt_in, so that FIFO fills and ``pkt_in_ready`` falls. Nothing is
-lost or reordered.
+lost or reordered. When the parser is idle, the header of a response is
+presented at most 10 ``clk`` cycles plus 4 ``mgmt_clk`` cycles after the
+argument of its request is transferred.
 
 Status word
 -----------
@@ -488,17 +498,20 @@ Where requests meet
        request and writing its response.
    * - STEP or FREEZE while the tile adapts
      - The new value takes effect at one ``clk`` edge, at most 8 cycles
-       after the parser takes the request. Updates before that edge use
-       the old value and updates after it the new one. Which symbol is the
-       first to see the new value is not specified. The three tiles of a
-       row update from one error on consecutive edges (columns 0 to 2), so
-       a change can fall between them.
+       after the parser takes the request. The accumulate at that edge and
+       every later one use the new value, and every earlier one the old
+       value. Which symbol is the first to see the new value is not
+       specified. The three tiles of a row update from one error on
+       consecutive edges (columns 0 to 2), so a change can fall between
+       them.
    * - Broadcast and single-tile writes in sequence
      - Requests execute in order, and a broadcast writes all twelve
        registers at one edge. A broadcast followed by a write to tile *t*
        leaves tile *t* with the second value and the others with the
        first. A write to tile *t* followed by a broadcast leaves all tiles
-       with the broadcast value.
+       with the broadcast value. STEP and FREEZE requests take effect in
+       the order in which the parser takes them, whatever their kinds and
+       tiles.
    * - Packets during a core reset
      - The port closes within the bound above and reopens after the
        handshake. Words taken before it closed whose request has not been
@@ -703,8 +716,8 @@ with no reset. ``rdbk_coef`` loads from the registered tap at each edge,
 so it shows a new tap two edges after ``rdbk_tap`` changes.
 
 ``rst`` is registered once inside the tile (``rst_q``). While ``rst_q`` is
-1, each edge clears the three lines, the update delay's valid bits, the
-products' valid bit, ``tres_out_valid``, ``fres_out_valid``,
-``err_out_valid`` and the accumulators. The clock gates of the lines and
+1, each edge clears the three lines (every entry to index 0, level −15),
+the update delay's valid bits, the products' valid bit, ``tres_out_valid``,
+``fres_out_valid``, ``err_out_valid`` and the accumulators. The clock gates of the lines and
 the accumulators open for ``rst_q`` as well as for their strobes. Pipeline
 data registers are not reset.

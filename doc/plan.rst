@@ -15,14 +15,13 @@ Each pair is a victim of the other three, so the block contains twelve
 identical canceller tiles (``fxc_tile``), one for each victim and
 aggressor. Each tile filters the decisions of its aggressor with ``TAPS``
 coefficients. ``TAPS`` is a parameter of ``fxc_tile`` (16 to 24), set in
-``fxc_pkg`` to 24, which spans 30 ns at the line rate. We planned 20 taps
-(25 ns) and chose 24 when the first synthesis came out well under the
-planned tile size (see Sizes from the first synthesis). The top (``fxc_top``) instantiates
-the tile with no parameter override and holds what the tiles share: a
-slicer per pair that makes the tentative decisions, the alignment of each
-victim sample with its final decision, the output stage, the error units,
-the packet port through which the management processor sets step sizes and
-freeze and reads coefficients, and reset and scan.
+``fxc_pkg`` to 20, which spans 25 ns at the line rate. The top
+(``fxc_top``) instantiates the tile with no parameter override and holds
+what the tiles share: a slicer per pair that makes the tentative
+decisions, the alignment of each victim sample with its final decision,
+the output stage, the error units, the packet port through which the
+management processor sets step sizes and freeze and reads coefficients,
+and reset and scan.
 
 The arrangement is that of "FEXT canceller for twisted-pair transmission",
 Section II.C. A canceller synthesizes a replica of the crosstalk from the
@@ -108,11 +107,14 @@ and 192 (*u* = 9), and ``(128 + 1024) >>> 7`` = 9.
 A tap product is at most 32768 × 15 = 491,520 in magnitude, under
 2\ :sup:`19`, so it fits 20 bits. Since a level is 64 sample LSBs and the
 coefficient has 15 fraction bits, the product is the estimate in sample
-LSBs with 9 fraction bits. Twenty-four taps sum to at most 11,796,480,
-under 2\ :sup:`24`, which gives the 25-bit estimate. A chain carries the
-sample (at most 2\ :sup:`20` after the shift) less three estimates, at
-most 36,438,016 in magnitude, under 2\ :sup:`26`, so the 27-bit chains
-need no rounding or saturation inside the row.
+LSBs with 9 fraction bits. The FIR adds the products in groups of four
+(at most 1,966,080, in 22 bits), registers the five group sums and adds
+them into the estimate. Twenty taps sum to at most 9,830,400, above
+2\ :sup:`23` and under 2\ :sup:`24`, so the estimate needs its 25 bits. A
+chain carries the sample (at most 2\ :sup:`20` after the shift) less three
+estimates, at most 30,539,776 in magnitude, under 2\ :sup:`25`. The chains
+are 27 bits wide, which also covers 24 taps (36,438,016), so they need no
+rounding or saturation inside the row at any ``TAPS``.
 
 In the error, *f* is the column-2 ``fres_out`` of row *v* and *u*\ :sub:`v`
 is the victim's own final decision for the same symbol. In the update,
@@ -122,7 +124,9 @@ LSBs per sample LSB and level. The product ``e * (2a_k - 15)`` is at most
 2048 × 15 = 30,720 in magnitude, and shifted by at most 16 it stays under
 2\ :sup:`31`, so the update is exact. The accumulate saturates at
 −2\ :sup:`31` and 2\ :sup:`31` − 1, which are the Q1.15 limits with the
-guard bits below them.
+guard bits below them. Since *s* is at most 15, bit 0 of every update is
+0, so the RTL stores bits 31 to 1 of each accumulator and its positive
+limit reads 2\ :sup:`31` − 2. The coefficient is the same either way.
 
 The guard bits let small steps work. With *s* = 12, an error of 100 LSB on
 an outer symbol (level 15) adds 100 × 15 × 16 = 24,000 to the accumulator,
@@ -179,42 +183,59 @@ adaptation delay is 10 symbols.
 
 The step exponent decides whether the loop converges with that delay. One
 update changes a victim's estimate by *e* Σ (2\ *a*\ :sub:`k` − 15)\ :sup:`2`
-2\ :sup:`−(s + 9)` sample LSB, summed over the 72 taps of its three tiles.
-The mean of (2\ *a* − 15)\ :sup:`2` is 85, so the gain of one update is
-about 6,120 × 2\ :sup:`−(s + 9)`, or 12 × 2\ :sup:`−s`. Without delay the
-loop would need a gain under 2, and with 10 symbols of delay it needs much
-less. The integer model ``model/lms_stability.py`` runs the loop with the
-update and delay above, three aggressors of 24 decaying taps, correct
-decisions and 2 LSB of noise. Its output gives the mean square error in
-the last tenth of each run:
+2\ :sup:`−(s + 9)` sample LSB, summed over the 60 taps of its three tiles.
+For uniform PAM16 decisions, as in scrambled data, the mean of
+(2\ *a* − 15)\ :sup:`2` is 85, so the gain of one update is about
+5,100 × 2\ :sup:`−(s + 9)`, or 10 × 2\ :sup:`−s`. The gain grows with the
+mean of (2\ *a* − 15)\ :sup:`2`, up to 225 for decisions at the outer
+levels (26 × 2\ :sup:`−s`), and with the correlation of the decisions,
+because a decision that repeats pushes the taps the same way at every
+update. Without delay the loop would need a gain under 2, and with 10
+symbols of delay it needs much less.
+
+The integer model ``model/lms_stability.py`` runs the loop with the update
+and the delays above: three aggressors of 20 decaying taps, true
+decisions, 2 LSB of noise and a decoder latency of 16, from zero
+coefficients. ``python3 model/lms_stability.py`` prints, for each case of
+decisions and each *s*, the mean square residual at ``cs_data`` over the
+last tenth of a run of 40,000 symbols. With uniform decisions the channel
+puts 4,236 LSB\ :sup:`2` on the victim, and the model gives:
 
 .. list-table::
    :header-rows: 1
 
    * - *s*
      - Gain of one update
-     - Error after convergence
+     - Residual after convergence
    * - 0 to 2
-     - 12 to 3
-     - diverges, coefficients at their limits (64 dB)
+     - 10 to 2.5
+     - diverges, 2.1 to 2.9 × 10\ :sup:`6` LSB\ :sup:`2`
    * - 3
-     - 1.5
-     - converges, 17 dB (11 dB above the noise)
+     - 1.25
+     - converges, 18.2 LSB\ :sup:`2`
    * - 4
-     - 0.75
-     - 8.5 dB
-   * - 5 to 8
-     - 0.37 to 0.05
-     - 7.1 to 6.3 dB
+     - 0.62
+     - 6.4 LSB\ :sup:`2`
+   * - 5 to 9
+     - 0.31 to 0.02
+     - 5.1 to 4.3 LSB\ :sup:`2`
 
-So *s* must be at least 3, and 5 or more keeps the excess error under
-1 dB. The reset value 12 converges 16 times slower than 8, with a time
-constant of about 2\ :sup:`s + 9` / 85 symbols for each tap (25,000
-symbols at *s* = 12). The parser enforces the bound. A STEP with *s* of 0
-to 2 is illegal and changes no tile (interface, Errors), so every tile
-runs with *s* from 3 to 15. Bench run ``convergence`` shows the residual
-crosstalk falling at *s* = 8 on the RTL, and bench run ``step_range`` shows
-exponents 0 to 2 refused in traffic.
+With every decision at an outer level, chosen at random (a PAM2 training
+pattern), only *s* of 5 and up converge (7.7 LSB\ :sup:`2` at 5), and at
+*s* = 4 the residual grows to 6.2 × 10\ :sup:`5` LSB\ :sup:`2`. With the
+three aggressors of a victim held at one outer level, only *s* of 8 and up
+converge. Uniform decisions of which 10% are forced to the outer levels
+still converge from *s* = 3 (37.5 LSB\ :sup:`2`).
+
+So *s* must be at least 3, and for uniform decisions 5 or more keeps the
+residual within about 1 dB of the 4 LSB\ :sup:`2` of noise. The reset
+value 12 converges 16 times slower than 8, with a time constant of about
+2\ :sup:`s + 9` / 85 symbols for each tap (25,000 symbols at *s* = 12).
+The parser enforces the bound of 3. A STEP with *s* of 0 to 2 is illegal
+and changes no tile (interface, Errors), so every tile runs with *s* from
+3 to 15. Bench run ``convergence`` shows the residual crosstalk falling at
+*s* = 8 on the RTL, and bench run ``step_range`` shows exponents 0 to 2
+refused in traffic.
 
 
 Tiles, rows and columns
