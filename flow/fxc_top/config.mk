@@ -113,10 +113,11 @@ export HOLD_SLACK_MARGIN = 10
 export FASTROUTE_TCL = $(TOP_SCRIPTS)/top_grt.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Power recovery
-# On the routed top, after the last repairs, slack over 15 ps at SS goes to
-# slower threshold twins of the same footprint, as in the tile. Hold keeps
-# 10 ps, or what it had where that was less.
+# Last setup repair and power recovery
+# On the routed top, after the last repairs and on extracted wires, paths
+# under 15 ps of setup at SS take faster threshold twins of the same
+# footprint, and slack over that goes to slower ones, as in the tile. Hold
+# keeps 10 ps, or what it had where that was less.
 export TOP_POWER_SETUP_MARGIN = 15
 export TOP_POWER_HOLD_MARGIN = 10
 

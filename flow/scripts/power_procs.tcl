@@ -33,27 +33,45 @@ proc power_output_slack {inst} {
   return $worst
 }
 
-proc power_undo_path {path_delay swapped_name} {
+# Endpoints under the margin and their slack, before a swap
+proc power_floors {path_delay margin} {
+  set floors [dict create]
+  foreach path [find_timing_paths -path_delay $path_delay -sort_by_slack -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+    dict set floors [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $floors
+}
+
+# Twins undone on every path that ends under the margin and under its own
+# slack before the swap
+proc power_undo_paths {path_delay margin floors swapped_name} {
   upvar 1 $swapped_name swapped
   set undone 0
-  set path [lindex [find_timing_paths -path_delay $path_delay -sort_by_slack -group_path_count 1] 0]
-  if {$path eq ""} { return 0 }
-  foreach point [get_property $path points] {
-    set name [string map {\\ ""} [get_full_name [get_cells -of_objects [get_property $point pin]]]]
-    if {![dict exists $swapped $name]} continue
-    lassign [dict get $swapped $name] inst master
-    $inst swapMaster $master
-    dict unset swapped $name
-    incr undone
+  foreach path [find_timing_paths -path_delay $path_delay -sort_by_slack -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {[dict exists $floors $endpoint] && [get_property $path slack] >= [dict get $floors $endpoint] - 0.05} {
+      continue
+    }
+    foreach point [get_property $path points] {
+      set name [string map {\\ ""} [get_full_name [get_cells -of_objects [get_property $point pin]]]]
+      if {![dict exists $swapped $name]} continue
+      lassign [dict get $swapped $name] inst master
+      $inst swapMaster $master
+      dict unset swapped $name
+      incr undone
+    }
   }
   return $undone
 }
 
 proc power_swap_vt {setup_margin hold_margin} {
   set db [ord::get_db]
-  set setup_margin [expr {min($setup_margin, [sta::worst_slack -max])}]
-  set hold_margin [expr {min($hold_margin, [sta::worst_slack -min])}]
-  puts [format "Power recovery: setup kept at %.1f ps and hold at %.1f ps or more" $setup_margin $hold_margin]
+  set setup_floors [power_floors max $setup_margin]
+  set hold_floors [power_floors min $hold_margin]
+  puts [format "Power recovery: setup kept at %.1f ps and hold at %.1f ps, or at the slack before the swap of the %d and %d endpoints under that" \
+    $setup_margin $hold_margin [dict size $setup_floors] [dict size $hold_floors]]
   set clock_cells [power_clock_cells]
   set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -84,14 +102,10 @@ proc power_swap_vt {setup_margin hold_margin} {
         incr batch
       }
       set undone 0
-      while {[sta::worst_slack -max] < $setup_margin} {
-        set count [power_undo_path max swapped]
-        if {!$count} break
+      while {[set count [power_undo_paths max $setup_margin $setup_floors swapped]] > 0} {
         incr undone $count
       }
-      while {[sta::worst_slack -min] < $hold_margin} {
-        set count [power_undo_path min swapped]
-        if {!$count} break
+      while {[set count [power_undo_paths min $hold_margin $hold_floors swapped]] > 0} {
         incr undone $count
       }
       puts [format "Power recovery: step %d over %s ps, %d swapped, %d undone, %d kept, setup %.1f ps, hold %.1f ps" \
@@ -107,4 +121,41 @@ proc power_faster_twin {master} {
   if {[regexp {^(FILL|DECAP|TAP)} $base]} { return "" }
   set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_[expr {$vt eq "R" ? "L" : "SL"}]]
   return [expr {$twin eq "NULL" ? "" : $twin}]
+}
+
+# Setup repair by threshold voltage
+# The cells of every path that ends under the margin take their faster twin,
+# a step at a time, until no such path has a cell left to speed up. Twins
+# share footprint and pins, so nothing moves and no wire changes.
+proc power_repair_setup {setup_margin} {
+  set clock_cells [power_clock_cells]
+  set block [ord::get_db_block]
+  set swapped 0
+  for {set round 0} {$round < 20} {incr round} {
+    set count 0
+    foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $setup_margin] {
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq ""} {
+          continue
+        }
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [dict exists $clock_cells [$inst getName]]} {
+          continue
+        }
+        set twin [power_faster_twin [[$inst getMaster] getName]]
+        if {$twin ne ""} {
+          $inst swapMaster $twin
+          incr count
+        }
+      }
+    }
+    if {!$count} {
+      break
+    }
+    incr swapped $count
+  }
+  puts [format "Setup repair: %d cells took a faster twin, setup %.1f ps, hold %.1f ps" \
+    $swapped [sta::worst_slack -max] [sta::worst_slack -min]]
 }

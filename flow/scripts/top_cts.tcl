@@ -20,18 +20,26 @@ foreach port [get_ports *] {
 }
 set_dont_touch $port_buffers
 
-# Clock buffers
+# Clock buffers and registers
 # With the port buffers held, the repair moved the tiles' leaf clock
 # buffers up to 123 um from their pins, so the tree is fixed in place too.
-set clock_buffers {}
+# It also moved registers of the parser's configuration pipeline 75 um
+# away from their leaf buffer, and the long leaf wire broke the 60 ps slew
+# limit at TT, so the registers stay where the tree found them.
+set held_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[[$inst getMaster] isSequential]} {
+    lappend held_cells $inst
+    $inst setPlacementStatus FIRM
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      lappend clock_buffers $inst
+      lappend held_cells $inst
       $inst setPlacementStatus FIRM
       break
     }
@@ -40,7 +48,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 cts_repair
 unset_dont_touch $port_buffers
-foreach inst $clock_buffers {
+foreach inst $held_cells {
   $inst setPlacementStatus PLACED
 }
 
