@@ -431,7 +431,7 @@ proc overlaps {box keep_out} {
 # cell may overlap it, fill and taps included. Returns the box, or nothing
 # when there is no such obstruction.
 proc check_keep_out {tiles} {
-  global block die
+  global block die units
   set keep_out ""
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -446,6 +446,7 @@ proc check_keep_out {tiles} {
 
   set tile_area [expr {double([[dict get $tiles 0 0] getDX]) * [[dict get $tiles 0 0] getDY]}]
   set ratio [expr {double([$keep_out getDX]) * [$keep_out getDY] / $tile_area}]
+  set area [expr {double([$keep_out getDX]) * [$keep_out getDY] / ($units * $units)}]
   set missing {}
   for {set level 1} {$level <= 7} {incr level} {
     set covered 0
@@ -466,9 +467,10 @@ proc check_keep_out {tiles} {
       lappend inside [$inst getName]
     }
   }
-  check "keep-out size" [expr {$ratio >= 1.9 && $ratio <= 2.2}] \
-    [format "%s x %s um from (%s, %s), %.2f tile outlines" [microns [$keep_out getDX]] [microns [$keep_out getDY]] \
-      [microns [$keep_out xMin]] [microns [$keep_out yMin]] $ratio]
+  check "keep-out size" [expr {$area >= 10000 && $area <= 12000 && abs([$keep_out getDX] / double($units) - 60) <= 1}] \
+    [format "%s x %s um from (%s, %s), %.0f um2 (planned about 11,000 um2 and 60 um wide), %.2f tile outlines" \
+      [microns [$keep_out getDX]] [microns [$keep_out getDY]] [microns [$keep_out xMin]] [microns [$keep_out yMin]] \
+      $area $ratio]
   check "keep-out blockages" [expr {[llength $missing] == 0}] \
     [expr {[llength $missing] == 0 ? "M1 to M7 blocked" : "not blocked on $missing"}]
   check "keep-out cells" [expr {[llength $inside] == 0}] \

@@ -70,7 +70,7 @@ final-tile-floorplan-bad:
 FINAL_TOP_TARGETS := check-flat-timing check-flat-timing-untied check-flat-timing-untied-bad check-flat-timing-bad \
 	check-flat-joint-bad check-flat-clock check-tile-hop-bad check-top-skew-bad check-scan-shift check-scan-shift-bad \
 	check-x-reset check-x-reset-bad check-slvt-final check-slvt-bad check-keepout-def check-keepout-bad \
-	check-keepout-gds check-keepout-gds-bad check-floorplan-top
+	check-keepout-gds check-keepout-gds-bad check-sync-jitter check-sync-jitter-bad
 
 FINAL_TOP_VARS = CHECKS=$(FINAL_CHECKS) LAYOUT_CHECKS=$(FINAL_CHECKS)/layout
 
