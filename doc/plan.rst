@@ -1057,14 +1057,14 @@ The update latency is measured as the port-to-port delay of the example in
 Latencies less the 4 edges of coefficient-to-output.
 
 
-Sizes from the first synthesis
-==============================
+Sizes from synthesis
+====================
 
-The first synthesis at 20 taps gave 16,114 cells for the tile and 10,415
-for the top's own logic, well under the planned 25,000 and 15,000. We set
-``TAPS`` to 24, the count within 16 to 24 that comes nearest the planned
-tile, and corrected the planned sizes to the synthesized ones. Nothing was
-added or removed to move a count.
+Synthesis at 20 taps gives the tile 16,788 cells and the top's own logic
+10,685, well under the planned 25,000 and 15,000, so the planned sizes are
+corrected to the synthesized ones (``build/LEVEL/synth/summary.txt`` of
+``make synth-tile`` and ``make synth-top``). The tile is synthesized with
+a price on power.
 
 .. list-table::
    :header-rows: 1
@@ -1072,45 +1072,39 @@ added or removed to move a count.
    * - Item
      - Planned estimate
      - Synthesized or measured
-     - Run
    * - tile cells
      - 25,000
-     - 19,249 (2,227 flops, 27 clock gates)
-     - ``fxc_tile_04``
+     - 16,788 (1,887 flops, 23 clock gates)
    * - tile scan netlist area
      - 2,750 µm²
-     - 2,882.6 µm²
-     - ``fxc_tile_05``
+     - 2,493.2 µm²
    * - top-level cells
      - 15,000
-     - 10,387 (4,919 flops, 256 clock gates)
-     - ``fxc_top_19``
+     - 10,685 (4,919 flops, 256 clock gates)
    * - block cells
      - about 315,000
-     - about 241,400 (12 × 19,249 + 10,387)
-     -
+     - about 212,100 (12 × 16,788 + 10,685)
    * - tile outline
      - 105 × 52.5 µm
-     - 103.68 × 51.84 µm
-     - see below
+     - 96.12 × 48.06 µm
    * - block outline
      - 432 × 267 µm
      - 428.81 × 267.84 µm (1.60:1)
-     - ``fxc_top_11``
    * - keep-out
      - 60 × 183.75 µm
-     - 60.05 × 179.28 µm (two tile outlines)
-     - ``fxc_top_11``
+     - 60.05 × 179.28 µm
 
-The outline derivation above first used a growth factor of 1.2. The first
-routed tile, floorplanned that way at 109.08 × 54.54 µm, grew its cells and
-taps by only 6% over the scan netlist (2,883 to 3,057 µm²) and ended at 52%
-utilization. We set the factor to 1.08 from that measurement, which gives
-2,882.6 × 1.08 / 0.6 = 5,188.7 µm² and a die of 103.68 × 51.84 µm, snapped
-to the row and site grid. The block outline follows from the tile by the
-same sums as above, 25 + 8 + 3 × 103.68 + 3 × 8 + 60 = 428.04 µm by
-25 + 8 + 4 × 51.84 + 3 × 8 = 264.36 µm. The tile origins then move up to a
-grid of 0.432 × 2.16 µm, so that the tiles' M4 pins land on the top's
-routing tracks, which widens the channels to 8.2 and 8.6 µm and gives the
-final 428.81 × 267.84 µm. These outlines follow from the RTL frozen at
-24 taps.
+The tile outline uses a growth factor of 1.08 rather than 1.2, because
+the first routed tile grew its cells and taps by only 6% over the scan
+netlist. That gives 2,493.2 × 1.08 / 0.6 = 4,487.8 µm² and a die of
+96.12 × 48.06 µm, snapped to the row and site grid.
+
+The block outline and the keep-out were fixed at the first RTL freeze
+and stay as they are, with the bump sites. The tile array is packed
+against the east column and the north edge, with tile origins on a grid of
+0.432 × 2.16 µm so that the tiles' M4 and M5 pins land on the top's
+routing tracks. The channels are 8.26 to 8.42 µm between columns and
+8.10 µm between rows. The west column and the south strip take the rest
+of the die, 47.30 µm and 41.68 µm. The tiles' lower-left corners are at
+x = 55.296, 159.840 and 264.384 µm and y = 49.680, 105.840, 162.000 and
+218.160 µm.
