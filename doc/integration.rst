@@ -12,28 +12,21 @@ it, twelve copies of the hardened tile ``fxc_tile`` stand in four rows of
 three, and the top's own logic fills a west column, a south strip and the
 south part of an east column.
 
-Release 1.2 is the block to integrate. It is release 1.1 with lower power
-and the same function, pins and outline: the tile was synthesized for
-power and laid out again at release 1.1's outline and pins (with two cells
-made faster so that its timing view agrees with flat timing where the top
-ties inputs low), and the top is
-release 1.1's routed top with other threshold voltages in 2,407 of its
-cells and release 1.2's tile inside. Sign-off's frozen check holds the
-top's ports, pins, pin order, outline, clock tree and placement to release
-1.1's, and both abstract LEFs are release 1.1's byte for byte. So the
-outline, pins, clocks, resets, scan and supply figures below, measured on
-release 1.0, hold for release 1.2, and a chip built on release 1.1 changes
-nothing but the files. Release 1.2 is not signed off: its power goal of
-141.3 mW is missed (Power), and its hand-off manifest says so.
+Release 2.0 is the block to integrate. Each tile has the planned 20 taps,
+``cs_data`` now holds its last value through a core reset, and both levels
+were laid out again from the RTL, with power recovered by threshold swaps
+in the tile and in the top. The block outline, the keep-out and the bump
+sites are those fixed at the first RTL freeze. The tile is smaller, the
+top's pins were placed again by the same rules and have moved, and the
+clock tree is new, so a chip built on an older release must take the pin
+positions, clock arrivals and supply figures below afresh. Sign-off passes
+at both levels (SIGNOFF PASS in ``fxc_tile_14`` and ``fxc_top_21``).
 
-Release 1.1 was release 1.0 with one ECO on the routed top: a STEP with
-an exponent below 3 is refused (Configuration software).
-
-Every figure here names the run that made it. Rows of release 1.0 come
-from ``fxc_top_19`` and ``fxc_tile_10`` (commit f67dd74), rows of release
-1.1 from ``fxc_top_eco_02`` and ``fxc_tile_12``, and rows of release 1.2
-from ``fxc_top_lp_04`` and ``fxc_tile_lp_04``. Chip integration must take
-its figures from the release it builds on.
+Every figure here names the run or the make target that printed it.
+``fxc_tile_14`` and ``fxc_top_21`` are the tile and top runs of one
+``make signoff`` of release 2.0, and our own checks named below ran on the
+same layouts. The older releases are tagged v1.0, v1.1 and v1.2. Chip
+integration must take its figures from the release it builds on.
 
 
 Outline and placement
@@ -48,20 +41,25 @@ Outline and placement
      - Run or source
    * - Outline
      - 428.81 × 267.84 µm (114,854 µm², 1.60:1)
-     - ``fxc_top_19``, frozen since ``fxc_top_11``
+     - ``fxc_top_21``, fixed at the first RTL freeze
    * - Origin
      - south-west corner of the outline, at (0, 0)
      - floorplan script
    * - Orientation
      - R0, with all twelve tiles in R0 inside it
-     - ``fxc_top_19``
+     - ``fxc_top_21``
    * - Placement grid for the origin
      - multiples of 0.432 µm in x and 2.16 µm in y
-     - floorplan rule, see ``fxc_top_07``
+     - floorplan rule
+   * - Tiles
+     - 96.12 × 48.06 µm each, lower-left corners at x = 55.296, 159.840
+       and 264.384 µm and y = 49.680, 105.840, 162.000 and 218.160 µm,
+       with channels of 8.10 to 8.42 µm between them
+     - ``fxc_top_21``
    * - Keep-out
      - x = 368.77 to 428.81 µm, y = 88.56 to 267.84 µm
-       (60.05 × 179.28 µm, two tile outlines)
-     - ``fxc_top_19``, checked on the routed DEF and GDS
+       (60.05 × 179.28 µm, 10,765 µm²)
+     - ``fxc_top_21``, checked on the routed DEF and GDS
    * - Signal layers
      - M2 to M7 (M1 inside the cells only)
      - layout settings
@@ -81,9 +79,10 @@ wiring leaves through the north or east edge of the outline.
 The block's side pins lie on its own M4 tracks and its south pins on its M5
 tracks. They meet the chip's tracks when each copy's origin is on the grid
 above (the least common multiple of the site or row and the M5 or M4 pitch)
-and the chip's tracks start as the block's do. We met the same fault one
-level down, when the tile origins sat on the row grid alone and 1,540 tile
-pins fell between the top's M4 tracks (``fxc_top_07``).
+and the chip's tracks start as the block's do. The same rule holds one
+level down. The tile origins are on this grid, so the 138 M4 pins on the
+west and east edges of every tile (``fxc_tile_14``) meet the top's M4
+tracks, which an origin on the row grid alone would not ensure.
 
 The block was signed off in R0, and every position here is for R0. A
 mirrored copy carries its pin edges, keep-out and bump sites with it.
@@ -92,19 +91,21 @@ mirrored copy carries its pin edges, keep-out and bump sites with it.
 Pins
 ====
 
-The block has 190 signal pins, each 0.2 µm deep at the outline. Samples
-enter on the west edge on M4, with each pair's twelve bits facing the row of
-its victim tiles and ``smp_valid`` between rows 1 and 2 (49 pins). The east
-edge carries the decoder interface on M4, spread from y = 2 µm to
-86.56 µm, 2 µm below the keep-out. From the bottom come
+The block has 190 signal pins, each 0.2 µm deep at the outline, as placed
+in ``fxc_top_21`` and written to the hand-off abstract. Samples enter on
+the west edge on M4, with each pair's twelve bits facing the row of its
+victim tiles and ``smp_valid`` between rows 1 and 2 (49 pins). The east
+edge carries the decoder interface on M4, with pin centres from
+y = 2.65 µm to 85.93 µm, 2.6 µm below the keep-out. From the bottom come
 ``fdec_data``, ``fdec_valid``, ``cs_valid`` and ``cs_data`` (66 pins). The
 south edge is on M5, with ``clk`` at its middle, ``scan_en`` and ``rst_n``
 just west of it, the scan chain ends (``scan_in`` then ``scan_out``)
 further west, and the packet port with ``mgmt_clk`` and ``mgmt_rst_n`` to
 the east (75 pins). Within a vector, bit 0 is at the south end of a side
 edge and at the west end of the south edge. The supply pins are the bump
-sites on M9 (see Power). The ports themselves are described in the
-interface (Block ports).
+sites on M9 in the block's DEF and the whole M8 and M9 straps in its
+abstract (see Power). The ports themselves are described in the interface
+(Block ports).
 
 The table below is generated from the block's abstract and gives the layer
 and position of every pin.
@@ -157,44 +158,47 @@ counted from the pin:
      - FF
      - Run
    * - Mean arrival of ``clk``
-     - 340.2 ps
-     - 258.6 ps
-     - 212.7 ps
-     - ``fxc_top_19``
+     - 367.2 ps
+     - 278.5 ps
+     - 228.7 ps
+     - ``fxc_top_21``
    * - Mean arrival of ``mgmt_clk``
-     - 100.7 ps
-     - 74.4 ps
-     - 60.1 ps
-     - ``fxc_top_19``
-   * - Block skew on ``clk``, flat, all 31,339 registers
-     - 20.3 ps
-     - 17.6 ps
-     - 20.9 ps
-     - ``fxc_top_19``
+     - 113.7 ps
+     - 84.6 ps
+     - 68.6 ps
+     - ``fxc_top_21``
+   * - Block skew on ``clk``, flat, all 27,259 registers
+     - 36.9 ps
+     - 29.1 ps
+     - 29.2 ps
+     - ``make check-flat-clock``
    * - Latest ``clk`` arrival at a register, flat
-     - 376.6 ps
-     - 285.3 ps
-     - 236.9 ps
-     - ``fxc_top_19``
+     - 411.8 ps
+     - 311.8 ps
+     - 258.6 ps
+     - ``make check-flat-clock``
    * - Spread of the top's own ``clk`` registers, flat
-     - 17.7 ps
-     - 12.1 ps
-     - 13.8 ps
-     - ``fxc_top_19``
+     - 34.6 ps
+     - 26.1 ps
+     - 25.1 ps
+     - ``make check-flat-clock``
    * - Largest difference in mean arrival between neighbouring tiles, flat
-     - 8.2 ps
-     - 6.6 ps
-     - 6.7 ps
-     - ``fxc_top_19``
+     - 9.4 ps
+     - 8.0 ps
+     - 8.3 ps
+     - ``make check-flat-clock``
    * - Port skew on ``clk``, registers on port paths against the mean
-     - 6.8 ps
-     -
-     -
-     - ``fxc_top_19``, sign-off's bar 50 ps
+     - 16.5 ps
+     - 13.3 ps
+     - 12.0 ps
+     - ``fxc_top_21``, sign-off's bar 50 ps
+
+The flat figures are those of our flat clock check on the layout of
+``fxc_top_21``, with sign-off's parasitics.
 
 The chip's clock tree must deliver ``clk`` to the equalizer's and the
 decoder's registers at the edge at our ``clk`` pin plus the mean arrival
-(340.2 ps later at SS, 258.6 ps at TT and 212.7 ps at FF), and
+(367.2 ps later at SS, 278.5 ps at TT and 228.7 ps at FF), and
 ``mgmt_clk`` to the management processor's registers in the same way. The
 offset has to hold at every corner, so the chip's tree to those registers
 should follow the block's insertion over corners. Any difference between
@@ -205,8 +209,7 @@ captures late must cover the difference with minimum delay of its own,
 because every minimum delay at the ports is 0 ps.
 
 These arrivals move with every new layout of the block, so chip timing
-must take them from the release it builds on. The same inputs give the
-same layout (``fxc_top_17``).
+must take them from the release it builds on.
 
 
 Port budgets
@@ -299,7 +302,7 @@ budget lines are left as they are. In the top's functional SDC, for example:
 
 .. code-block:: tcl
 
-   set core [list -clock clk -reference_pin [get_pins {u_final_input.g_victim[1].delay_u_q[30]$_DFF_P_/CLK}]]
+   set core [list -clock clk -reference_pin [get_pins {u_parser.response_header_q[8]$_DFFE_PP_/CLK}]]
    set_input_delay {*}$core -max 450 $sample_inputs
 
 With propagated clocks a budget then counts from that register's clock
@@ -310,10 +313,10 @@ arrival of the clock (Clocks) to every budget, corner by corner.
 
 Sign-off times each corner in a session of its own and picks the nearest
 register at each corner, where the hand-off names one register for all
-three. On the layouts of ``fxc_top_19`` and ``fxc_tile_10`` every reference
-register was within 0.15 ps of the mean at all three corners (each SDC's
-comment gives its own figure), so the budgets differ from sign-off's by
-less than 0.2 ps.
+three. On the layouts of ``fxc_tile_14`` and ``fxc_top_21`` every reference
+register is within 0.25 ps of the mean at all three corners (each SDC's
+comment gives its own figure, from 0.03 ps to 0.25 ps), so the budgets
+differ from sign-off's by 0.5 ps at most.
 
 Two checks hold the hand-off SDCs to the project's:
 
@@ -345,8 +348,9 @@ loaded are refused outright. Both checks are seen to fail:
 ``make check-handoff-sdc-bad`` gives the read-back a copy whose top
 functional SDC sources a missing file, and ``make check-handoff-budget-bad``
 gives the first check a tile SDC whose budgets count from the clock pin.
-On the layouts above both checks passed for all four SDCs, and each bad case
-was refused.
+On the layouts of release 2.0 both checks passed for all four SDCs
+(``make handoff`` in the sign-off run). The two bad cases were not run
+on this release.
 
 
 Equalizer and decoder
@@ -362,7 +366,7 @@ those of the interface (Sample and decision streams) and of the design plan
   allowed, full rate or the 4-in-5 pattern of the 800 MBd line rate.
 - The decoder takes every cancelled sample. ``cs_valid`` is high for one
   cycle per sample taken, 9 cycles after the sample (bench run
-  ``workload``, ``fxc_top_19``), and that latency is fixed.
+  ``workload`` in sign-off, ``fxc_top_21``), and that latency is fixed.
 - The decoder returns exactly one final decision per cancelled sample, in
   the order of the samples.
 - Each final decision comes back at most 32 symbols after the decoder took
@@ -462,26 +466,27 @@ the clock domains. The full order of tile chains is in the design plan
    * - 0 to 15
      - ``clk``
      - three tile chains, then a top segment
-     - 1,958 to 1,960
-     - chains 1, 5, 9, 10, 11, 14 and 15
+     - 1,703 to 1,705
+     - chains 0, 1, 4, 6, 7, 8, 13, 14 and 15
    * - 16
      - ``mgmt_clk``
      - all ``mgmt_clk`` flops
      - 304
      - no
 
-Each tile chain holds 556 or 557 flops (2,227 per tile), and the top's
+Each tile chain holds 471 or 472 flops (1,887 per tile), and the top's
 4,615 ``clk`` flops are shared among the sixteen segments by place, 288 or
 289 to each. An inverting chain gives the complement of the pattern shifted
 in. The chain table that ``make check-scan-shift`` traces from the final
-netlists (``fxc_top_19``) gives the length and inversion of each chain and
-the tile chains it passes.
+netlists of ``fxc_tile_14`` and ``fxc_top_21`` gives the length and
+inversion of each chain and the tile chains it passes.
 
 In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Every clock
 gate is then open through its test-enable pin and every flop takes its
 scan input. The constraints give every pin 3 ns outside each way, and the
 scan shift check passed through all 17 chains on the final netlists
-(``fxc_top_19``). The chip's test controller must:
+(``make check-scan-shift``, ``fxc_top_21``). The chip's test controller
+must:
 
 - shift at 100 MHz or slower on both clocks, which may come from one source
   or two,
@@ -565,17 +570,17 @@ their drops add:
      - Fed from
    * - tile grid (M1 to M5)
      - 1%
-     - 0.21% (VDD), 0.24% (VSS)
-     - ``fxc_tile_lp_04``
+     - 0.207% (VDD), 0.234% (VSS)
+     - ``fxc_tile_14``
      - its M5 supply pins
    * - top grid (M1 to M9)
      - 2%
-     - 1.45% (VDD), 1.15% (VSS)
-     - ``fxc_top_lp_04``
+     - 1.315% (VDD), 0.944% (VSS)
+     - ``fxc_top_21``
      - the bump sites above
    * - sum
      - 3%
-     - 1.66% (VDD), 1.39% (VSS)
+     - 1.522% (VDD), 1.177% (VSS)
      -
      -
 
@@ -588,41 +593,50 @@ block at its own power figure, so it rests on the tile's abstract.
    :header-rows: 1
    :widths: 44 18 18 20
 
-   * - Power figure, release 1.2
+   * - Power figure, release 2.0
      - VDD
      - VSS
      - Run
    * - block, twelve tiles included, TT, workload
-     - 151.8 mW, 216.9 mA
-     - 216.9 mA returned
-     - ``fxc_top_lp_04``
-   * - each tile, measured on tile 0 in the same workload
-     - 11.82 mW
+     - 127.83 mW, 182.6 mA
+     - 182.6 mA returned
+     - ``fxc_top_21``
+   * - each tile in the same workload
+     - 9.729 mW
      -
-     - ``fxc_tile_lp_04``
+     - ``fxc_tile_14``
+   * - the top's own cells in the same workload
+     - 11.083 mW
+     -
+     - ``make power-report`` on ``fxc_top_21``
    * - leakage of the block at SS (0.63 V, 100 °C) on the same activity
-     - 1.94 mW, 3.09 mA
-     - 3.09 mA returned
+     - 1.95 mW, 3.10 mA
+     - 3.10 mA returned
      - ``make power-report`` on both runs
-   * - release 1.1 for comparison: block at TT, leakage at SS
-     - 157.0 mW, 3.20 mW
-     -
-     - ``fxc_top_eco_02``
 
 The block has one supply, so VSS returns the VDD current. The currents
-are the power over 0.70 V (TT) and 0.63 V (SS). The leakage at SS is our
-own report on sign-off's SS parasitics (sign-off reports power at TT
-only), and it counts each tile at tile 0's figure.
+are the power over 0.70 V (TT) and 0.63 V (SS). The top's own share and the
+leakage at SS come from our own power report on sign-off's parasitics
+(sign-off reports power at TT only), made for the tile and then for the
+top:
+
+.. code-block:: sh
+
+   make power-report POWER_LEVEL=fxc_tile POWER_RUN=fxc_tile
+   make power-report POWER_LEVEL=fxc_top POWER_RUN=fxc_top POWER_TILE_RUN=fxc_tile POWER_TILE_VIEWS=build/fxc_tile/views
+
+The report counts every tile at the tile's own figure, as sign-off does,
+so the block is 12 × 9.729 mW + 11.083 mW = 127.83 mW at TT.
 
 The power is that of the final netlist with extracted parasitics at the
 typical corner, ``clk`` at 1.0 GHz and ``mgmt_clk`` at 250 MHz, with the
 activity of bench run ``workload``. That run has all four pairs at one
 symbol per cycle, adaptation on and the decoder at its bound of 32
-symbols. The other eleven tiles are taken at tile 0's figure, which makes
-their share an estimate. Glitches are not counted, and no other corner,
-temperature or traffic pattern was run. The layout flow checks the placed
-top with its own estimate (each tile at 15 mW, activity 0.2), which is not
-the figure above.
+symbols. The tile's figure comes from its own run, and all twelve tiles
+are counted at it, which makes their share an estimate. Glitches are not
+counted, and no other corner, temperature or traffic pattern was run. The
+layout flow checks the placed top with its own estimate (each tile at
+15 mW, activity 0.2), which is not the figure above.
 
 
 Configuration software
@@ -663,8 +677,8 @@ and 8 or more where an aggressor can hold one level for many symbols.
 
 - Prefer *s* of 5 or more. The reset value 12 is safe but slow, with a time
   constant of about 25,000 symbols per tap. At *s* = 8 the residual
-  crosstalk fell by 34.6 dB over ten windows of 1,000 cycles (bench run
-  ``convergence``, ``fxc_top_19``).
+  crosstalk fell by 34.7 dB over ten windows of 1,000 cycles (bench run
+  ``convergence`` in sign-off, ``fxc_top_21``).
 - Write the configuration again after every core reset. A core reset
   returns every tile to *s* = 12, freeze 0 and zero coefficients, and the
   configuration registers cannot be read back, so software keeps its own
@@ -686,10 +700,9 @@ and 8 or more where an aggressor can hold one level for many symbols.
 Known limits and open items
 ===========================
 
-Release 1.2 is not signed off. Every sign-off check passes at both levels
-but the power goals, which stand open in ``tb/pending`` with the tile's
-verdict that the top's levels check reads. The rest of this list is what
-the checks cannot see or what no test within the bench's budget reaches.
+Sign-off passes at both levels of release 2.0 (``fxc_tile_14`` and
+``fxc_top_21``). This list is what its checks cannot see, what no test
+within the bench's budget reaches, or what was left unchecked.
 
 .. list-table::
    :header-rows: 1
@@ -698,63 +711,53 @@ the checks cannot see or what no test within the bench's budget reaches.
    * - Item
      - Meaning for the chip
      - Run
-   * - Mutant survivor in the packet port: ``port_open`` stuck at 1 in the
-       request FIFO's write enable. Our synchronizer jitter run
-       (``make check-sync-jitter``) catches it on a copy of the RTL, but
-       sign-off's mutant runs use a flattened netlist that the jitter model
-       cannot reach.
-     - None. The RTL passes the jitter run, and the survivor only means
-       that sign-off's bench cannot tell this logic from a faulty copy.
-     - ``fxc_top_19``
-   * - Mutant survivor in the packet port: the 32-cycle request counter
+   * - Sign-off's DRC deck runs on a sample of 10 µm windows at the top,
+       and at the tile too. No other seeds were run on release 2.0's
+       layouts.
+     - The chip's DRC over the merged GDS must cover the windows of the
+       top and of the tile that sign-off did not check.
+     - ``fxc_top_21``, ``fxc_tile_14``
+   * - Mutant survivor 107 in the packet port: ``port_open`` stuck at 1 in
+       the request FIFO's write enable. Sign-off's mutant check still
+       passes, at 90% of the control mutants. Our synchronizer jitter run
+       does not catch it either. ``make check-sync-jitter-bad`` fails,
+       because the jitter run passes a copy of the RTL with this fault.
+     - None for the layout, which has the gate. No test tells this logic
+       from the faulty copy, so a change that loses the gate would go
+       unseen.
+     - ``fxc_top_21``, ``make check-sync-jitter-bad``
+   * - Mutant survivor 95 in the packet port: the 32-cycle request counter
        wraps instead of stopping. The request is then cleared up to 31
        cycles later.
      - The port reopens up to 31 ``clk`` cycles later after a core reset,
        which no bound in the interface excludes.
-     - ``fxc_top_19``
+     - ``fxc_top_21``
    * - In the tile, a lost reset of the update product's valid bit, and
        bit 1 of tap 0's accumulator stuck at 0.
      - The first changes nothing under any reset the interface allows
        (design review). The second moves a coefficient by less than its
        last bit, which the loop corrects.
-     - ``fxc_tile_10``
+     - ``fxc_tile_14``
    * - Inputs of a tile that carry one signal (the chains' sign bits) can
-       switch together, which moves hold on those pins by up to 26.6 ps at
+       switch together, which moves hold on those pins by up to 37.5 ps at
        SS. The tile's timing views cannot show it. A third flat run
        checks that no met path is missed.
      - Chip timing that uses the tile's views instead of the flat netlist
        will not see it.
-     - ``fxc_top_19``
-   * - Power at TT on the workload is 151.8 mW against release 1.2's goal of
-       141.3 mW, and each tile 11.82 mW against 11.0 mW, after three
-       attempts (``runs/fxc_tile_lp_01.rst``).
-     - The chip's power budget must take 151.8 mW a copy, 5.2 mW under
-       release 1.1's.
-     - ``fxc_top_lp_04``
-   * - Sign-off's DRC deck runs on a sample of 10 µm windows, weighted to
-       the densest. At release 1.2's tile, the default draw and five more
-       seeds put all 66 windows through the deck. At release 1.2's top,
-       fifteen runs covered 875 of the 1,161 windows, and 286 were not
-       checked. All runs passed.
-     - The inside of each tile instance is the layout checked in full at
-       the tile. The chip's DRC over the merged GDS must cover the top's
-       own cells, channels and wiring in the other windows, which
-       ``runs/drc_windows_1_2.rst`` maps.
-     - ``fxc_tile_lp_03``, ``fxc_top_lp_03``, ``fxc_top_lp_04`` and
-       their seeds
+     - ``make check-flat-timing`` on ``fxc_top_21``
    * - Power and IR drop were run at the typical corner on one workload
        only.
      - The chip's power budget needs its own margin for other corners and
        traffic.
-     - ``fxc_top_19``
-   * - The top's M1 and M2 supply rails and their vias reach up to 23 nm
+     - ``fxc_top_21``
+   * - Some of the top's VSS shapes on M1, M2, M3 and M5 reach up to 23 nm
        past the north edge of the outline, and the block's abstract ends
        its obstructions there.
      - Only a block abutting the north edge would see it.
-     - ``fxc_top_19``
+     - ``make handoff`` on ``fxc_top_21``
    * - The hand-off SDCs name one reference register for each clock at all
        three corners, where sign-off picks the nearest at each corner
        (Constraint files).
-     - The budgets differ from sign-off's by less than 0.2 ps. A timer
+     - The budgets differ from sign-off's by 0.5 ps at most. A timer
        without ``-reference_pin`` needs the mean arrivals added by hand.
-     - ``fxc_top_19``
+     - ``fxc_top_21``, ``fxc_tile_14``

@@ -186,7 +186,7 @@ management processor's registers at that arrival, within their own skew.
 Every register on a port path is within 5% of the period of the mean
 (50 ps for ``clk``), which sign-off checks as port skew. Sign-off and the
 flat clock script give the mean at each corner. On the layout of run
-fxc_top_19 (release 1.0) it is:
+fxc_top_21 (release 2.0), sign-off gives:
 
 .. list-table::
    :header-rows: 1
@@ -196,13 +196,13 @@ fxc_top_19 (release 1.0) it is:
      - TT
      - FF
    * - ``clk``
-     - 340.2 ps
-     - 258.6 ps
-     - 212.7 ps
+     - 367.2 ps
+     - 278.5 ps
+     - 228.7 ps
    * - ``mgmt_clk``
-     - 100.7 ps
-     - 74.4 ps
-     - 60.1 ps
+     - 113.7 ps
+     - 84.6 ps
+     - 68.6 ps
 
 A new layout moves these figures, so chip integration must take them
 from the release it builds on.
