@@ -232,19 +232,25 @@ parser in reset from the first cycles of a core reset.
        addresses diverge until the coefficients sit at their limits, and
        the processor gets no sign of it.
      - medium
-     - Release 1.1 changes the parser by ECO. The request is illegal, no
-       step changes, no response is sent and status bit illegal sets.
-     - Bench run ``step_range`` (``make check-eco-bench``, sign-off run
-       ``fxc_top_eco_01``), with *s* = 0, 1 and 2 to one tile and to all
+     - The parser refuses it (since release 1.1). The request is
+       illegal, no step changes, no response is sent and status bit
+       illegal sets.
+     - Bench run ``step_range`` (sign-off runs ``fxc_tile_14`` and
+       ``fxc_top_21``), with *s* = 0, 1 and 2 to one tile and to all
        tiles in traffic, then *s* = 3 and 15 taken.
-       ``make check-eco-bench-1.0`` shows the run failing on release 1.0.
 
 
 Surviving mutant of the tile
 ============================
 
-Sign-off's mutant check draws one mutant in the tile that no bench run
-can catch, and we keep it listed here as a survivor. It drops the reset
+Sign-off's mutant check in ``fxc_tile_14`` leaves two survivors in the
+tile. The first (94) is argued below. The second (22) holds the lowest
+stored bit of tap 0's accumulator at 0. It changes a coefficient only
+after many odd updates at *s* = 15 have carried into bit 16, about 2\ :sup:`15`
+of them, which no bench run gives, so it needs a longer run at the
+smallest step, and none has been written yet.
+
+The first drops the reset
 of ``step_valid`` in ``fxc_coef_update``, the valid bit of the update
 products, so that the register loads ``err_valid`` (the tile's
 ``err_out_valid``) at every edge, in reset as well. Under every sequence
@@ -292,8 +298,18 @@ mutant stays on this list as a survivor.
 Surviving mutants of the top
 ============================
 
-A draw of sign-off's mutant check with seed 1 on release 1.0 leaves three
-survivors in the top. None of them can be told from the design at the
+Sign-off's mutant check in ``fxc_top_21`` leaves two survivors in the
+packet port. One (95) lets the age counter of a core request run on past
+31, so that the request can be held up to 32 cycles longer before the
+port reopens. The other (107) lets the request FIFO take a word while the
+port is closed. That word can only be written between the close and the
+FIFO's reset, which flushes it, so we know of no sequence that shows it at
+the ports, and the synchronizer jitter run no longer refuses a copy of the
+RTL with it (``make check-sync-jitter-bad`` fails). Neither has a test
+yet.
+
+An earlier draw, with seed 1 on release 1.0, left three other survivors in
+the top. None of them can be told from the design at the
 ports under any sequence that the interface allows, so we argue them here
 and write no test. Every bench run passes with each of them, and we put
 each one into a copy of the RTL by hand to check the argument.
