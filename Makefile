@@ -263,7 +263,7 @@ ci-lane-tile-signoff:
 	$(call ci_step,signoff-tile,,signoff run signoff/fxc_tile.toml -j $(CI_THREADS) --only $(CI_SIGNOFF_CHECKS) \
 		--out $(CI)/tile)
 	$(call ci_step,sim,,$(MAKE) --no-print-directory sim)
-	$(call ci_step,check-sim-bad,sim,$(MAKE) --no-print-directory check-cs-hold-bad)
+	$(call ci_step,check-sim-bad,sim,$(MAKE) --no-print-directory check-cs-hold-bad check-step-15-bad)
 
 ci-lane-top-signoff:
 	$(call ci_step,signoff-top,,signoff run signoff/fxc_top.toml -j $(CI_THREADS) --only $(CI_SIGNOFF_CHECKS) \

@@ -58,6 +58,7 @@
       "+test=config",
       "+test=small_step,convergence",
       "+test=saturation",
+      "+test=step_15",
       "+test=readback",
       "+test=overflow,underflow",
       "+test=packets,step_range",

@@ -245,10 +245,11 @@ Surviving mutant of the tile
 
 Sign-off's mutant check in ``fxc_tile_14`` leaves two survivors in the
 tile. The first (94) is argued below. The second (22) holds the lowest
-stored bit of tap 0's accumulator at 0. It changes a coefficient only
-after many odd updates at *s* = 15 have carried into bit 16, about 2\ :sup:`15`
-of them, which no bench run gives, so it needs a longer run at the
-smallest step, and none has been written yet.
+stored bit of tap 0's accumulator at 0. Only the smallest step, *s* = 15,
+puts updates into that bit, and no bench run used it, so bench run
+``step_15`` now adapts every tile at *s* = 15 on random samples for 6,000
+cycles and reads tile 0 back. On a copy of the RTL with the mutant,
+``cs_data`` leaves the model at cycle 788 (``make check-step-15-bad``).
 
 The first drops the reset
 of ``step_valid`` in ``fxc_coef_update``, the valid bit of the update

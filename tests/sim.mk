@@ -3,7 +3,7 @@
 SIM_DIR    := build/sim
 SIM_TOP    := fxc_tb
 SIM_PERIOD := 1
-SIM_TESTS  := workload line_rate config small_step,convergence saturation readback \
+SIM_TESTS  := workload line_rate config small_step,convergence saturation step_15 readback \
               overflow,underflow packets,step_range core_reset,reset_pair core_reset_slow mgmt_reset \
               reset_mid_packet,reset_pending_step
 
@@ -102,27 +102,31 @@ check-sync-jitter-bad: $(SIM_FILES)
 	if [ $$failed -eq 0 ]; then echo "reset_jitter passed a request FIFO that takes words while the port is closed."; exit 1; fi; \
 	echo "reset_jitter refused a request FIFO that takes words while the port is closed, on $$failed seeds, as it should."
 
-# Output hold through a core reset
-# The bench must refuse an output stage whose data register loads from the
-# column-2 valid while the reset holds cs_valid at 0.
-SIM_HOLD_DIR  := $(SIM_DIR)/cs_hold_bad
-SIM_HOLD_CASE := rtl/fxc_output_stage.sv
-
-.PHONY: check-cs-hold-bad
-
-check-cs-hold-bad: $(SIM_FILES)
-	@mkdir -p $(SIM_HOLD_DIR)/rtl
-	@sed -f tests/cases/cs_data_load_in_reset.sed $(SIM_HOLD_CASE) > $(SIM_HOLD_DIR)/rtl/$(notdir $(SIM_HOLD_CASE))
-	@! cmp -s $(SIM_HOLD_CASE) $(SIM_HOLD_DIR)/rtl/$(notdir $(SIM_HOLD_CASE)) \
-		|| { echo "The doctored copy of $(SIM_HOLD_CASE) is unchanged."; exit 1; }
+# Bad copies of the RTL that a bench run must refuse
+# $(1) folder, $(2) RTL file, $(3) sed script, $(4) test, $(5) error the
+# run must stop on, $(6) what the copy does
+define sim_bad_case
+	@mkdir -p $(1)/rtl
+	@sed -f $(3) $(2) > $(1)/rtl/$(notdir $(2))
+	@! cmp -s $(2) $(1)/rtl/$(notdir $(2)) || { echo "The doctored copy of $(2) is unchanged."; exit 1; }
 	@TMPDIR=/tmp $(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top $(SIM_TOP) \
-	  -Mdir $(SIM_HOLD_DIR)/verilator -o $(SIM_TOP) $(filter-out $(SIM_HOLD_CASE),$(SIM_RTL)) \
-	  $(SIM_HOLD_DIR)/rtl/$(notdir $(SIM_HOLD_CASE)) $(SIM_BENCH) $(SIM_CELLS) > $(SIM_HOLD_DIR)/verilator.log 2>&1 \
-	  || { tail -20 $(SIM_HOLD_DIR)/verilator.log; echo "FAIL  the doctored bench does not build"; exit 1; }
-	@$(SIM_HOLD_DIR)/verilator/$(SIM_TOP) +test=core_reset +period_ns=$(SIM_PERIOD) > $(SIM_HOLD_DIR)/core_reset.log 2>&1; \
-	if grep -q '^BENCH PASS' $(SIM_HOLD_DIR)/core_reset.log; then \
-	  echo "core_reset passed an output stage whose cs_data loads without cs_valid in reset."; exit 1; \
-	fi; \
-	grep -m 1 'changed without cs_valid' $(SIM_HOLD_DIR)/core_reset.log \
-		|| { echo "core_reset failed, but not on cs_data held without cs_valid."; exit 1; }
-	@echo "core_reset refused the output stage whose cs_data loads without cs_valid in reset, as it should."
+	  -Mdir $(1)/verilator -o $(SIM_TOP) $(filter-out $(2),$(SIM_RTL)) $(1)/rtl/$(notdir $(2)) \
+	  $(SIM_BENCH) $(SIM_CELLS) > $(1)/verilator.log 2>&1 \
+	  || { tail -20 $(1)/verilator.log; echo "FAIL  the doctored bench does not build"; exit 1; }
+	@$(1)/verilator/$(SIM_TOP) +test=$(4) +period_ns=$(SIM_PERIOD) > $(1)/$(4).log 2>&1; \
+	if grep -q '^BENCH PASS' $(1)/$(4).log; then echo "$(4) passed $(6)."; exit 1; fi; \
+	grep -m 1 '$(5)' $(1)/$(4).log || { echo "$(4) failed, but not on $(5)."; exit 1; }
+	@echo "$(4) refused $(6), as it should."
+endef
+
+.PHONY: check-cs-hold-bad check-step-15-bad
+
+# The output stage's data register loading from the column-2 valid while
+# the reset holds cs_valid at 0
+check-cs-hold-bad: $(SIM_FILES)
+	$(call sim_bad_case,$(SIM_DIR)/cs_hold_bad,rtl/fxc_output_stage.sv,tests/cases/cs_data_load_in_reset.sed,core_reset,changed without cs_valid,the output stage whose cs_data loads without cs_valid in reset)
+
+# The lowest stored bit of tap 0's accumulator held at 0, which only the
+# smallest step reaches
+check-step-15-bad: $(SIM_FILES)
+	$(call sim_bad_case,$(SIM_DIR)/step_15_bad,rtl/fxc_coef_update.sv,tests/cases/acc_lsb_stuck.sed,step_15,cs_data .*model,the accumulators with their lowest bit held at 0)
