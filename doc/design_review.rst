@@ -303,11 +303,11 @@ Sign-off's mutant check in ``fxc_top_21`` leaves two survivors in the
 packet port. One (95) lets the age counter of a core request run on past
 31, so that the request can be held up to 32 cycles longer before the
 port reopens. The other (107) lets the request FIFO take a word while the
-port is closed. That word can only be written between the close and the
-FIFO's reset, which flushes it, so we know of no sequence that shows it at
-the ports, and the synchronizer jitter run no longer refuses a copy of the
-RTL with it (``make check-sync-jitter-bad`` fails). Neither has a test
-yet.
+port is closed. That word reaches the parser only when a synchronizer
+settles late, which sign-off's bench does not model. The synchronizer
+jitter run refuses a copy of the RTL with it on every seed
+(``make check-sync-jitter-bad``), now that the request it must see dropped
+is a STEP to a legal step. 95 has no test yet.
 
 An earlier draw, with seed 1 on release 1.0, left three other survivors in
 the top. None of them can be told from the design at the

@@ -719,12 +719,12 @@ within the bench's budget reaches, or what was left unchecked.
      - ``fxc_top_21``, ``fxc_tile_14``
    * - Mutant survivor 107 in the packet port: ``port_open`` stuck at 1 in
        the request FIFO's write enable. Sign-off's mutant check still
-       passes, at 90% of the control mutants. Our synchronizer jitter run
-       does not catch it either. ``make check-sync-jitter-bad`` fails,
-       because the jitter run passes a copy of the RTL with this fault.
-     - None for the layout, which has the gate. No test tells this logic
-       from the faulty copy, so a change that loses the gate would go
-       unseen.
+       passes, at 90% of the control mutants. The word taken while the
+       port is closed reaches the parser only when a synchronizer settles
+       late, which sign-off's bench does not model. Our synchronizer
+       jitter run refuses a copy of the RTL with this fault on every seed.
+     - None for the layout, which has the gate. Only the jitter run tells
+       this logic from the faulty copy.
      - ``fxc_top_21``, ``make check-sync-jitter-bad``
    * - Mutant survivor 95 in the packet port: the 32-cycle request counter
        wraps instead of stopping. The request is then cleared up to 31

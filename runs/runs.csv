@@ -41,3 +41,9 @@ fxc_tile_lp_03,2026-12-21,fxc_tile_lp,6aa739a,sign-off,16.4,0,9.6,0,0,3106.6,"re
 fxc_top_lp_03,2026-12-21,fxc_top_lp,6aa739a,sign-off,20.5,0,1.9,0,0,3473.2,"release 1.2 top with the repaired tile, DEF unchanged; SIGNOFF OPEN on power_mw 151.80 against 141.3 and the tile's verdict; view against flat timing now within 23.5 ps at every corner; run with --record"
 fxc_tile_lp_04,2026-12-21,fxc_tile_lp,0fa1a99,sign-off,16.4,0,9.6,0,0,3106.6,"release 1.2 after the context repair: make signoff RELEASE=1 from a clean clone; SIGNOFF FAIL under the release bars on the open power goal alone (11.821 mW against 11.0, 27 passed); figures equal to fxc_tile_lp_03"
 fxc_top_lp_04,2026-12-21,fxc_top_lp,0fa1a99,sign-off,20.5,0,1.9,0,0,3473.2,"release 1.2 after the context repair: make signoff RELEASE=1 from a clean clone (82 min); SIGNOFF FAIL under the release bars on the open power goal (151.80 mW against 141.3) and the tile's verdict (29 passed); every own check passes; hand-off built unsigned; release 1.1 rebuilt 18 of 18 equal"
+fxc_tile_13,2026-12-22,fxc_tile,96579a9,sign-off,18.0,0,8.4,0,0,2595.4,"release 2.0 tile, first sign-off: 20 taps, outline derived again (96.12 x 48.06 um), power recovery of release 1.2; SIGNOFF FAIL on record alone (release 1.1's figures), 27 passed; 9.72 mW"
+fxc_top_20,2026-12-22,fxc_top,96579a9,sign-off,32.9,0,3.9,0,0,3686.6,"release 2.0 top, first sign-off: array packed inside the frozen outline; SIGNOFF FAIL on clocks (slew 66.1 ps at TT, 35 pins over 60), levels (tile not passed) and record; runs/fxc_top_21.rst"
+fxc_tile_14,2026-12-22,fxc_tile,4d9731b,sign-off,18.2,0,8.4,0,0,2595.4,"release 2.0 record run (make signoff RECORD=1): SIGNOFF PASS, 27 passed; 9.729 mW; runs/fxc_top_21.rst"
+fxc_top_21,2026-12-22,fxc_top,4d9731b,sign-off,16.6,0,7.9,0,0,3552.6,"release 2.0 record run: registers held through the repair behind the tree, last setup repair and swap on extracted wires; SIGNOFF PASS, 29 passed; 127.83 mW; our top-checks failed on the keep-out size rule and a missing target (mended in f9441e8)"
+fxc_tile_15,2026-12-22,fxc_tile,d1c2741,sign-off,18.2,0,8.4,0,0,2595.4,"release 2.0 rehearsal: make signoff RELEASE=1 from a clean clone; SIGNOFF PASS under the release bars, 28 passed; figures equal to fxc_tile_14; runs/fxc_top_23.rst"
+fxc_top_22,2026-12-22,fxc_top,d1c2741,sign-off,16.6,0,7.9,0,0,3552.6,"release 2.0 rehearsal: SIGNOFF PASS under the release bars, 30 passed; DEFs equal to the record run's; make signoff 6 passed, 1 failed (top-checks, on check-sync-jitter-bad alone; mended in 689e702); runs/fxc_top_23.rst"
