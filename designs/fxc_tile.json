@@ -47,8 +47,7 @@
       "+test=line_rate",
       "+test=config",
       "+test=small_step,convergence",
-      "+test=saturation",
-      "+test=step_15",
+      "+test=saturation,step_15",
       "+test=readback",
       "+test=overflow,underflow",
       "+test=packets,step_range",

@@ -249,7 +249,7 @@ stored bit of tap 0's accumulator at 0. Only the smallest step, *s* = 15,
 puts updates into that bit, and no bench run used it, so bench run
 ``step_15`` now adapts every tile at *s* = 15 on random samples for 6,000
 cycles and reads tile 0 back. On a copy of the RTL with the mutant,
-``cs_data`` leaves the model at cycle 788 (``make check-step-15-bad``).
+``cs_data`` leaves the model at cycle 1550 (``make check-step-15-bad``).
 
 The first drops the reset
 of ``step_valid`` in ``fxc_coef_update``, the valid bit of the update

@@ -26,7 +26,7 @@ Top-checks failed on ``check-sync-jitter-bad`` alone: the synchronizer
 jitter run passed the packet port whose request FIFO takes words while
 the port is closed. The run's probe for a request that a reset must drop
 was a STEP to 2, which the parser has refused since the step range, so a
-STEP taken by mistake changed nothing. With the probe at s = 3 (689e702)
+STEP taken by mistake changed nothing. With the probe at s = 3 (2cc00f7)
 the jitter run passes on the RTL and refuses the doctored port on all
 five seeds. The same commit moves the probes of reset_mid_packet and
 reset_pending_step to s = 3. Before the final run the bench also gained

@@ -3,7 +3,7 @@
 SIM_DIR    := build/sim
 SIM_TOP    := fxc_tb
 SIM_PERIOD := 1
-SIM_TESTS  := workload line_rate config small_step,convergence saturation step_15 readback \
+SIM_TESTS  := workload line_rate config small_step,convergence saturation,step_15 readback \
               overflow,underflow packets,step_range core_reset,reset_pair core_reset_slow mgmt_reset \
               reset_mid_packet,reset_pending_step
 
