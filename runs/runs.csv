@@ -47,3 +47,5 @@ fxc_tile_14,2026-12-22,fxc_tile,4d9731b,sign-off,18.2,0,8.4,0,0,2595.4,"release 
 fxc_top_21,2026-12-22,fxc_top,4d9731b,sign-off,16.6,0,7.9,0,0,3552.6,"release 2.0 record run: registers held through the repair behind the tree, last setup repair and swap on extracted wires; SIGNOFF PASS, 29 passed; 127.83 mW; our top-checks failed on the keep-out size rule and a missing target (mended in f9441e8)"
 fxc_tile_15,2026-12-22,fxc_tile,d1c2741,sign-off,18.2,0,8.4,0,0,2595.4,"release 2.0 rehearsal: make signoff RELEASE=1 from a clean clone; SIGNOFF PASS under the release bars, 28 passed; figures equal to fxc_tile_14; runs/fxc_top_23.rst"
 fxc_top_22,2026-12-22,fxc_top,d1c2741,sign-off,16.6,0,7.9,0,0,3552.6,"release 2.0 rehearsal: SIGNOFF PASS under the release bars, 30 passed; DEFs equal to the record run's; make signoff 6 passed, 1 failed (top-checks, on check-sync-jitter-bad alone; mended in 2cc00f7); runs/fxc_top_23.rst"
+fxc_tile_16,2026-12-22,fxc_tile,07a4163,sign-off,18.2,0,8.4,0,0,2595.4,"release 2.0: make signoff RELEASE=1 from a clean clone; SIGNOFF PASS under the release bars, 28 passed; figures equal to fxc_tile_14; mutants 30 of 30, control 19 of 20; runs/fxc_top_23.rst"
+fxc_top_23,2026-12-22,fxc_top,07a4163,sign-off,16.6,0,7.9,0,0,3552.6,"release 2.0: SIGNOFF PASS under the release bars, 30 passed; every step of make signoff passed (second invocation, layouts reused); 127.83 mW; runs/fxc_top_23.rst"

@@ -43,8 +43,7 @@ CHECK_TILE_VIEWS := $(BUILD)/fxc_tile/views
 # placed top instead, with parasitics estimated from the placement and a
 # stand-in clock tree, until the routed top exists.
 CHECK_TOP ?= final
-# The release 1.1 ECO top is checked with its own final files and sign-off
-# run in place of these.
+# Another routed top is checked by naming its final files and sign-off run.
 CHECK_TOP_FINAL ?= $(BUILD)/fxc_top/final
 CHECK_TOP_SIGNOFF ?= fxc_top
 CHECK_TOP_PLACE := $(CHECKS)/top_place

@@ -13,8 +13,9 @@ error units, the packet port and parser, reset and scan.
 
 ## Release 2.0
 
-Release 2.0 is synthesized and laid out from the RTL at both levels, and
-both are signed off: SIGNOFF PASS for `fxc_tile` and for `fxc_top`. It
+Release 2.0 is commit 07a4163 (tag `v2.0`). It is synthesized and laid
+out from the RTL at both levels, and both are signed off: SIGNOFF PASS for
+`fxc_tile` and for `fxc_top` under the release bars. It
 differs from release 1.2 in two places of the RTL, and in what follows
 from them:
 
@@ -98,20 +99,24 @@ uncertainty, on sign-off's extracted parasitics.
 | SLVT share of cells, routed: tile, top, block | at most 32% | 6.0%, 0.7%, 5.6% | `make check-final-top` |
 | Scan chains | 4 per tile, 17 at the top | all 17 shift through the final netlists | `make check-final-top` |
 | Control outputs known after reset, four-state | no X | none X on RTL and netlist | `make check-final-top` |
-| DRC windows covered | tile every window; top every window with cells or wires | tile 50 of 50 (sign-off's draw and seeds 1 to 3); top 233 of 1,161 in sign-off's own draw, and the windows of the seeds in `runs/fxc_top_23.rst` | `runs/fxc_top_23.rst` |
+| DRC windows covered | tile every window; top every window with cells or wires | tile 50 of 50 (sign-off's draw and seeds 1 to 3), all passing; top 333 of 1,161 (sign-off's draw and seed 1), all passing, 828 not drawn | `runs/fxc_top_23.rst` |
 
 ## Open
 
-- Sign-off's mutant draw of the record runs left survivors within its
-  bars: 95 and 107 in the packet port, and 22 and 94 in the tile.
-  `doc/design_review.rst` argues 94, the new bench run `step_15` catches
-  22, and the reset probes at a legal step (see below) were written
-  against faults of the kind of 107. The release run's draw is in
-  `runs/fxc_top_23.rst`.
+- Sign-off's mutant draw leaves survivors within its bars (release run:
+  tile 30 of 30 mutants and 19 of 20 control mutants caught, top 30 of 30
+  and 18 of 20). In the tile, 94 (the reset of the update's valid bit) is
+  argued in `doc/design_review.rst`. In the packet port, 95 (the request
+  age counter never stopping) has no test, and 107 (the request FIFO
+  taking words while the port is closed) shows only with synchronizer
+  jitter, which sign-off's bench does not model and our jitter run does
+  (`make check-sync-jitter-bad`). The record run's survivor 22 is caught
+  by the new run `step_15`.
 - Sign-off's DRC runs on a sample of 10 um windows. Every window of the
   tile has been drawn, with no marker beyond a stock block's. At the top
-  each run draws 233 of the 1,161 windows, so most of the top has been
-  checked by no DRC run of ours. The inside of each tile is checked in full
+  each run draws 233 of the 1,161 windows, and two runs drew 333, so 828
+  windows of the top have been checked by no DRC run of ours
+  (`make drc-windows-top`). The inside of each tile is checked in full
   at the tile, and the chip's DRC over the merged GDS must cover the rest.
 - The hand-off SDCs name one reference register per clock for all corners.
 
