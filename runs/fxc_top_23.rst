@@ -100,9 +100,11 @@ counted:
 .. code-block:: text
 
    PASS  drc windows: 144 clips placed, 50 of 50 windows of fxc_tile drawn by 4 runs, 0 never drawn
-   PASS  drc windows: 466 clips placed, 333 of 1161 windows of fxc_top drawn by 2 runs, 828 never drawn
+   PASS  drc windows: 932 clips placed, 470 of 1161 windows of fxc_top drawn by 4 runs, 691 never drawn
 
 The tile's four runs are sign-off's own draw and seeds 1 to 3, the top's
-its own draw and seed 1 (52 minutes on three threads). Every drawn window
-passed. Three earlier tile seeds ran on the tile before its last threshold
+its own draw and seeds 1 to 3 (52 minutes on three threads for seed 1,
+24 minutes on seven threads each for seeds 2 and 3, side by side). Every
+drawn window passed. A first seed 2 on two threads was stopped unfinished
+to free the cores for CI and not counted. Three earlier tile seeds ran on the tile before its last threshold
 swap and were not counted.

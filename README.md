@@ -99,7 +99,7 @@ uncertainty, on sign-off's extracted parasitics.
 | SLVT share of cells, routed: tile, top, block | at most 32% | 6.0%, 0.7%, 5.6% | `make check-final-top` |
 | Scan chains | 4 per tile, 17 at the top | all 17 shift through the final netlists | `make check-final-top` |
 | Control outputs known after reset, four-state | no X | none X on RTL and netlist | `make check-final-top` |
-| DRC windows covered | tile every window; top every window with cells or wires | tile 50 of 50 (sign-off's draw and seeds 1 to 3), all passing; top 333 of 1,161 (sign-off's draw and seed 1), all passing, 828 not drawn | `runs/fxc_top_23.rst` |
+| DRC windows covered | tile every window; top every window with cells or wires | tile 50 of 50 (sign-off's draw and seeds 1 to 3), all passing; top 470 of 1,161 (sign-off's draw and seeds 1 to 3), all passing, 691 not drawn | `runs/fxc_top_23.rst` |
 
 ## Open
 
@@ -114,7 +114,7 @@ uncertainty, on sign-off's extracted parasitics.
   by the new run `step_15`.
 - Sign-off's DRC runs on a sample of 10 um windows. Every window of the
   tile has been drawn, with no marker beyond a stock block's. At the top
-  each run draws 233 of the 1,161 windows, and two runs drew 333, so 828
+  each run draws 233 of the 1,161 windows, and four runs drew 470, so 691
   windows of the top have been checked by no DRC run of ours
   (`make drc-windows-top`). The inside of each tile is checked in full
   at the tile, and the chip's DRC over the merged GDS must cover the rest.
