@@ -13,7 +13,7 @@ three, and the top's own logic fills a west column, a south strip and the
 south part of an east column.
 
 Release 2.0 is the block to integrate. Each tile has the planned 20 taps,
-``cs_data`` now holds its last value through a core reset, and both levels
+``cs_data`` holds its last value through a core reset, and both levels
 were laid out again from the RTL, with power recovered by threshold swaps
 in the tile and in the top. The block outline, the keep-out and the bump
 sites are those fixed at the first RTL freeze. The tile is smaller, the
@@ -26,7 +26,9 @@ Every figure here names the run or the make target that printed it.
 ``fxc_tile_14`` and ``fxc_top_21`` are the tile and top runs of one
 ``make signoff`` of release 2.0, and our own checks named below ran on the
 same layouts. The older releases are tagged v1.0, v1.1 and v1.2. Chip
-integration must take its figures from the release it builds on.
+integration must take its figures from the release it builds on. Release
+1.0 takes every *s* from 0 to 15, so software on it must keep *s* at 3 or
+more.
 
 
 Outline and placement

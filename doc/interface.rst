@@ -382,8 +382,7 @@ tile and for tile 15 alike.
 
 The adaptation loop diverges for *s* below 3 (plan, The adaptation loop),
 so the parser refuses those exponents. Whether a larger *s* converges
-depends on the decisions (plan, The adaptation loop). Release 1.0 took
-every *s* from 0 to 15 and left the bound to software. For example,
+depends on the decisions (plan, The adaptation loop). For example,
 ``9B01 0002`` (STEP *s* = 2 to tile 11) is illegal, while ``9B01 7FF3``
 sets *s* = 3, because operand bits 14:4 are ignored.
 

@@ -20,11 +20,7 @@ differs from release 1.2 in two places of the RTL, and in what follows
 from them:
 
 - `cs_data` holds its last value whenever `cs_valid` is 0, through a core
-  reset as well. The output stage loaded the cancelled samples of the two
-  symbols whose strobe the reset suppressed, at edges a0 + 4 and a0 + 5.
-  Its data register now loads only outside the reset. The testbench checks
-  the hold in the reset window too, and `make check-cs-hold-bad` shows it
-  refusing the old output stage.
+  reset as well.
 - Each tile has the planned 20 taps (25 ns of span) instead of 24. The
   readback range is taps 0 to 19. The tile's outline follows from its scan
   netlist by the plan's rule, 96.12 x 48.06 um (was 103.68 x 51.84).
@@ -42,11 +38,7 @@ from them:
   part of the sources now, not a patch.
 - The testbench has a run at the smallest step (`step_15`), which catches
   a fault in the accumulators' lowest bit that no earlier run reached
-  (`make check-step-15-bad`). The runs that show a request dropped by a
-  reset probe it with a STEP to 3: the STEP to 2 that they used is refused
-  since the step range, so a mistake made with it showed nowhere. The
-  synchronizer jitter run refuses its doctored packet port again
-  (`make check-sync-jitter-bad`).
+  (`make check-step-15-bad`).
 
 The specification also states when the loop converges: the plan's gain is
 for uniform PAM16 decisions, and decisions at the outer levels need *s* of
