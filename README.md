@@ -49,6 +49,25 @@ Older releases are at their tags: release 1.2 at `v1.2` (0fa1a99), 1.1 at
 `v1.1` (1575e86), 1.0 at `v1.0` (f67dd74). This checkout builds release 2.0
 only. The routed tile is in `doc/images/fxc_tile_final.png`.
 
+### ECOs of releases 1.1 and 1.2
+
+`eco/` keeps the two ECOs that releases 1.1 and 1.2 were built with, as
+they stood at `v1.2`. A file of theirs that lay outside `eco/` lies under it
+at its old path (`flow/eco.mk` is `eco/flow/eco.mk`), and the two that name
+the flow's tools are in `tools/eco/` (`tools/README.rst`). No make target,
+CI lane or sign-off run of release 2.0 reads them. They run only in a
+checkout of their own commit, since they call that release's flow, checks
+and settings.
+
+| ECO | Runs at | On | Script | Patches | Sign-off |
+|---|---|---|---|---|---|
+| 1.1, STEP *s* below 3 refused | 1575e86 (`v1.1`) | release 1.0's routed top, rebuilt from the sources of f67dd74 and held to `eco/release_1_0.tsv` | `eco/flow/scripts/eco_step_range.tcl`, run by `eco/flow/eco.mk` | `eco/step_range_rtl.patch`, `eco/step_range_bench.patch`, applied by `eco/eco.mk` | `eco/signoff/fxc_top_eco.toml` |
+| 1.2, threshold swaps | 0fa1a99 (`v1.2`) | release 1.1's routed ECO top, rebuilt and held to `eco/release_1_1.tsv` (`eco/scripts/release.mk`) | `eco/flow/scripts/top_power.tcl`, run by `eco/flow/top_lp.mk` | none | `eco/signoff/fxc_top_lp.toml` |
+
+Release 1.2's swaps time the top with release 1.2's tile, which
+`tools/eco/tile_lp.mk` lays out with `eco/flow/fxc_tile_lp/config.mk` and
+`eco/signoff/fxc_tile_lp.toml` signs off.
+
 ## Targets and results
 
 Figures come from the release run, one `make signoff RELEASE=1` from a
